@@ -1,0 +1,413 @@
+=====================================
+Purcell-EDP waveform echo detector
+=====================================
+
+Purcell-EDP finds the returns in the waveform of one APD pixel per laser shot.
+The AFE delivers one word per core cycle, four 10-bit samples with an
+overrange bit each.
+The block filters the samples against the pixel's template, compares every
+filtered sample with a one-sided CFAR threshold, lists up to eight returns per
+shot while the words stream in, and after the shot measures each return
+(range in 1/64 sample, amplitude, width) and sends a 64-bit detection record,
+optionally followed by a 32-sample raw window, to the SoC fabric.
+A gain-step flag goes back to the AFE within two core cycles of a strong
+sample.
+
+The block is one flat level, ``purcell_edp``, in IHP SG13G2.
+It has about 31,000 standard cells and seven SRAM macros.
+The core clock is the AFE's word clock: 140 MHz in HR mode (560 MS/s) and
+100 MHz in LR mode (400 MS/s).
+The fabric side runs on ``fab_clk`` at 75 MHz.
+Ports and registers are listed in the interface specification.
+
+Terms
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Meaning
+   * - word
+     - One AFE transfer: samples ``x[4w+0]`` to ``x[4w+3]`` in lanes 0 to 3, lane 0 earliest.
+   * - shot
+     - The words from an accepted shot start, at most 256 (word index ``w`` = 0 to 255, sample index ``n = 4w + lane`` = 0 to 1023).
+       A shot has ``L`` words (``L`` = 256 unless the next shot start comes earlier) and ``N = 4L`` samples.
+   * - shot mode
+     - The mode in effect when the shot start was accepted. Every setting applied to the shot is that mode's.
+   * - return
+     - A group of consecutive detected samples, split at valleys (section First pass).
+   * - pair
+     - One raw buffer and one filter buffer (A or B), with the return list bank of the same letter.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Name
+     - Value
+     - Use
+   * - ``TAPS``
+     - 12
+     - Template taps, 4-bit signed coefficients (8 to 16 allowed; set from the first synthesis).
+   * - ``WINDOW``
+     - 32
+     - CFAR window, samples.
+   * - ``GUARD``
+     - 8
+     - CFAR guard cells between the window and the cell under test, samples.
+   * - ``RETURNS``
+     - 8
+     - Returns per shot in the return list and in the records.
+   * - ``RECORD_FIFO_DEPTH``
+     - 256
+     - 64-bit entries of the record FIFO.
+
+Matched filter
+==============
+
+The template of channel ``c`` in mode ``m`` is the 64-bit word at template
+address ``{m, c}``.
+Coefficient ``k`` is the signed 4-bit field ``t[4k+3:4k]`` (``-8`` to ``7``),
+for ``k`` = 0 to ``TAPS-1``; fields above ``4*TAPS-1`` are ignored.
+The raw sample ``x[n]`` is unsigned (0 to 1023).
+The filter output is the full-width signed sum
+
+.. math::
+
+   y[n] = \sum_{k=0}^{TAPS-1} c_k \, x[n-k], \qquad x[n-k] = 0 \text{ for } n-k < 0
+
+so the delay line is cleared at each shot start and no sample of the previous
+shot (or of another pixel) reaches the first outputs.
+With 12 taps ``y`` lies within ``-98,208`` to ``85,932``; the datapath carries
+19 bits signed, which holds 16 taps.
+Range is measured at the filter output; the template's own delay (the index of
+its centroid) is the SoC's to subtract.
+
+The filter buffer holds the scaled word
+
+.. math::
+
+   y_{16}[n] = \mathrm{sat}_{16}\left(y[n] \gg s\right)
+
+where ``s`` is the shot mode's ``buffer_shift`` (0 to 3), ``>>`` is an
+arithmetic shift (floor), and ``sat16`` clamps to ``-32,768`` to ``32,767``.
+The CFAR and the first pass use the full-width ``y``; the second pass uses
+``y16``.
+
+CFAR
+====
+
+The noise estimate of a cell under test ``n`` comes from the ``WINDOW``
+samples that precede it, beyond ``GUARD`` guard cells:
+
+.. math::
+
+   S[n] = \sum_{i=n-GUARD-WINDOW}^{n-GUARD-1} y[i], \qquad
+   \mu[n] = S[n] \gg 5, \qquad
+   T[n] = \left( (\mu[n] \cdot a) \gg 4 \right) + b
+
+with ``a`` the shot mode's ``cfar_scale`` (unsigned, 1/16 units), ``b`` its
+``cfar_offset`` (signed) and arithmetic shifts.
+While the window reaches before the shot start (``n < 40``, the first ten
+words) the threshold is the shot mode's ``start_threshold`` instead, so no
+sample of the previous pixel enters the estimate.
+A sample is detected when ``y[n] > T[n]`` (signed compare).
+
+For lane 0 of word ``w`` the window is exactly words ``w-10`` to ``w-3``, so
+the window sum moves by one whole word per cycle:
+``S0[w+1] = S0[w] + Y[w-2] - Y[w-10]``, where ``Y`` is a word's four-sample
+sum.
+The loop holds one adder; the difference ``Y[w-2] - Y[w-10]`` is formed
+outside it.
+Lanes 1 to 3 add the first ``j`` samples of word ``w-2`` and drop the first
+``j`` samples of word ``w-10``.
+All four cells of a word are decided in the same cycle.
+
+First pass: return detection
+============================
+
+Returns are found while the shot streams in, sample by sample in index order,
+with the shot mode's ``split_delta`` ``D`` (unsigned).
+The state is: ``open``, ``falling``, ``start``, ``peak``, ``peak_first``,
+``peak_last``, ``valley``, ``valley_index`` and ``overrange``.
+For each sample ``n`` with detection ``d[n]``, filter output ``y = y[n]`` and
+raw overrange bit ``o = o[n]``:
+
+1. ``d[n] = 0``: if a return is open it is listed with ``end = n-1``, and
+   ``open`` is cleared.
+2. ``d[n] = 1`` and no return open: a return opens with ``start = n``,
+   ``peak = y``, ``peak_first = peak_last = n``, ``falling = 0``,
+   ``overrange = o``.
+3. ``d[n] = 1``, a return open and ``falling = 0``:
+
+   * ``y > peak``: ``peak = y``, ``peak_first = peak_last = n``;
+   * ``y = peak``: ``peak_last = n``;
+   * ``peak - y > D``: ``falling = 1``, ``valley = y``, ``valley_index = n``;
+   * then ``overrange |= o``.
+
+4. ``d[n] = 1``, a return open and ``falling = 1``:
+
+   * ``y < valley``: ``valley = y``, ``valley_index = n``, then ``overrange |= o``;
+   * ``y - valley > D``: the open return is listed with ``end = valley_index``
+     (its ``overrange`` covers samples ``start`` to ``n-1``), and a new return
+     opens with ``start = valley_index + 1``, ``peak = y``,
+     ``peak_first = peak_last = n``, ``falling = 0``, ``overrange = o``;
+   * otherwise ``overrange |= o``.
+
+5. After the last sample of the shot (``n = N-1``) an open return is listed
+   with ``end = N-1``.
+
+So two overlapping returns are split at the valley between them as soon as
+the signal has risen ``D`` above it, and a wide return costs the second pass
+no more than a narrow one.
+The list takes the first ``RETURNS`` returns of the shot in this order, which
+is range order.
+A ninth return sets the shot's ``more`` flag and is otherwise dropped.
+Up to four returns can be listed in one cycle (one per lane).
+
+Each entry holds ``start``, ``end``, ``peak_first``, ``peak_last`` (10 bits
+each), ``peak`` (19 bits) and ``overrange``.
+A bank also holds the shot's channel, mode, shot number, return count and
+``more`` flag.
+
+Second pass: measuring a return
+===============================
+
+For each listed return, in list order, the second pass reads the filter words
+that hold samples ``p-1``, ``p`` and ``p+1`` with ``p = peak_first`` and
+``q = peak_last``, giving ``a = y16[p-1]``, ``b = y16[p]`` and
+``c = y16[p+1]``.
+A sample outside the shot (``p = 0`` or ``p = N-1``) is not read.
+
+The return is **saturated** when ``overrange`` is set, or when ``a``, ``b``
+or ``c`` (those read) equals ``-32,768`` or ``32,767``.
+
+Range, in 1/64 sample from the shot's first sample:
+
+* saturated, or ``q != p`` (a plateau): ``R = 32 (p + q)``, the plateau's
+  midpoint;
+* otherwise, ``p = 0`` or ``p = N-1``: ``R = 64 p``;
+* otherwise, with ``num = a - c`` and ``den = 2b - a - c``: ``R = 64 p + f``,
+  where ``f = 0`` if ``den <= 0``, else
+  ``f = sign(num) * min(32, floor(32 |num| / den))``.
+
+The quotient comes from a serial restoring divider (six quotient bits), which
+never sees a zero or negative divisor.
+Amplitude is ``b``.
+Width is ``end - start + 1`` samples, held at 1,023.
+
+Records
+=======
+
+A record is one 64-bit word, followed by eight raw-window beats when the
+shot mode's ``window_enable`` is set.
+``rec_last`` marks the last beat of a record.
+
+.. list-table:: Detection record
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:59
+     - channel
+     - ``afe_channel`` at the shot start.
+   * - 58:56
+     - index
+     - Return index in the shot, 0 to 7, in range order.
+   * - 55:40
+     - range
+     - ``R``, unsigned, 1/64 sample from the shot's first sample.
+   * - 39:24
+     - amplitude
+     - ``b``, signed.
+   * - 23:14
+     - width
+     - Samples, held at 1,023.
+   * - 13
+     - saturated
+     - See section Second pass.
+   * - 12
+     - more
+     - Set on the record of index 7 when the shot had more than eight returns.
+   * - 11
+     - window
+     - Eight raw-window beats follow.
+   * - 10
+     - mode
+     - Shot mode, 1 for LR.
+   * - 9:8
+     - reserved
+     - Zero.
+   * - 7:0
+     - shot
+     - Shot number: accepted shot starts since reset, modulo 256, the first being 0.
+
+The raw window is the eight shot words from word
+``ws = max(0, min((p >> 2) - 4, 248))``, in order.
+Beat ``k`` carries word ``ws + k``; lane ``j`` sits in bits
+``16j+15:16j`` as ``{4'b0, d[n], o[n], x[n]}`` (sample in bits 9:0,
+overrange in bit 10, detection in bit 11).
+A word at or beyond ``L`` (a short shot) is sent as zero.
+
+A shot's records leave in index order, and every record of shot ``N`` leaves
+before any of shot ``N+1``.
+A shot with no return sends nothing.
+A record enters the record FIFO only if it fits whole (one entry, or nine with
+a window); otherwise it is dropped and the dropped-record counter counts it.
+
+Pipeline
+========
+
+Edges are counted in core cycles from the edge that captures a word in the
+AFE register (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - 0
+     - AFE register (the 50 input bits, nothing ahead but hold buffers); template address ``{mode, afe_channel}`` on a shot start.
+   * - 1
+     - Gain compare registered; template macro clocked for the shot-start read.
+   * - 2
+     - ``afe_gain_step`` launches; template word captured at the macro's pins.
+   * - 3
+     - Template word registered at the mouth of the template channel.
+   * - 4
+     - Coefficients loaded into the four per-phase copies; the shot's first word enters the filter, delayed four stages to match.
+   * - 5 to 7
+     - Filter partial products and carry-save stages; ``y`` registered at 7.
+   * - 8 to 12
+     - CFAR window, threshold and compare; first-pass return tracking; shot-buffer writes of the raw word (with its detection bits) and the filter word.
+
+The template read at edge 1 is captured at edge 2 into a register that only
+shot-start reads load.
+A register-port read of the template macro uses its own capture register, so
+an access served in the cycle after a shot-start read cannot replace the
+shot's template, and a shot-start read cannot change a read-back.
+
+Shot timing and buffer pairs
+============================
+
+The AFE must space shot starts at least 256 words apart.
+A shot closes after its 256th word, or at an earlier accepted shot start;
+words after the 256th are neither stored nor analysed.
+
+Each shot takes the pair that the last analysed shot did not use.
+The pair is checked at the shot's first buffer write, not at its shot start.
+If the second pass still holds that pair, the shot is not analysed: it is
+counted in ``SKIPPED_SHOTS``, sends no record, and leaves the pair choice as
+it was.
+Its words are still taken, and gain step still works.
+
+The first pass decides the last cell of shot ``K`` about 12 cycles after that
+word was captured, and the return list is complete one cycle later.
+The second pass of shot ``K`` starts then, so at the minimum spacing it runs
+from about cycle 13 of shot ``K+1``.
+It spends at most 30 cycles a return: 3 filter-buffer reads, 2 cycles of
+read latency, 7 cycles of division and record assembly, and 9 cycles to write
+the record and eight window beats, which is 21 cycles, leaving 9 cycles of
+margin.
+Eight returns therefore end by cycle 13 + 240 = 253 of shot ``K+1``, and the
+pair is released after the last buffer read, before shot ``K+2`` makes its
+first buffer write at cycle 256 + 8 of shot ``K+1``.
+A shot closed early by the next shot start is analysed the same way; a
+further early shot start can then find its pair still held and is skipped.
+
+Gain step
+=========
+
+``afe_gain_step`` rises when any raw sample of the AFE register exceeds the
+mode's ``gain_threshold`` (unsigned compare), or any overrange bit is set.
+The compare is registered at edge 1 and the flag launches at edge 2, so the
+latency from the edge that captures the word to the edge that launches the
+flag is 2 core cycles, against the limit of 8.
+The flag stays high for ``gain_hold`` cycles after the last word that raised
+it; ``gain_hold = 0`` disables it.
+The threshold follows the mode in effect (the mux's state), since the input
+stage is the only unit that does not use the shot mode.
+The flag is held low while the input stage is not armed, and from arming
+until the first accepted shot start after it.
+
+Modes and mode switch
+=====================
+
+The SoC requests a mode by writing ``CONTROL.mode``.
+The request reaches the core with the other settings (section Settings) and
+is applied as soon as no shot is open and the first pass holds no word of a
+shot.
+The core then disarms the input stage and drives the clock mux select.
+The glitch-free mux stops the running ADC clock at a low phase, and after two
+cycles of the other clock through its enable chain, starts that one.
+No core clock phase is shorter than the shorter half-period of the two ADC
+clocks (3.571 ns).
+When the mux's state, synchronized into the core, equals the request, the
+input stage arms again, and ``STATUS.mode`` (taken from the enable flops and
+synchronized to ``fab_clk``) shows the new mode.
+
+The SoC waits for ``STATUS.mode`` before it starts the AFE's next line on the
+new clock, and the AFE holds shot start and overrange low until then.
+While disarmed the input stage ignores shot start and holds gain step low.
+The second pass and the record FIFO finish earlier shots under the new clock.
+Each shot carries its own mode through the filter, CFAR, first pass and
+second pass, so a shot that closes just before a switch is judged with its
+own thresholds even though its last words reach the CFAR after the clock has
+changed.
+
+After ``rst_n`` the mux selects HR and the input stage is disarmed until the
+SoC writes ``CONTROL`` and that request has been applied.
+So LR words that still arrive on ``adc_lr`` while the mux runs on ``adc_hr``
+after a reset are never taken as a shot, and cannot raise gain step.
+The AFE must be quiet from ``rst_n`` until ``STATUS.armed`` is set.
+
+Settings
+========
+
+The per-mode settings, ``window_enable`` and ``CONTROL.mode`` are written on
+``fab_clk`` into staging registers.
+A write marks an update pending (``STATUS.settings_pending``), and the core
+copies all staged values in one cycle when no shot is open and the first pass
+is idle, then acknowledges through a request/acknowledge handshake.
+A further settings write while an update is pending is held (no
+``reg_ack``) until the pending update has been applied.
+So a shot never sees a setting change in its middle, and a new setting takes
+effect with the next accepted shot start.
+During sustained traffic with no gap between shots, an update waits for the
+end of the line.
+
+Resets
+======
+
+``rst_n`` resets every domain together: asynchronous assertion, and release
+synchronized per domain (core, ``fab_clk``, and the two ADC clocks for the
+mux enable chains).
+Its minimum length is 60 ns, four ``fab_clk`` cycles.
+During it and until each domain's release, ``rec_valid`` and ``reg_ack`` are
+low, ``afe_gain_step`` is low, and the input stage takes no word.
+Template contents and the shot buffers are kept; every register and counter
+returns to its reset value.
+
+The core-only reset is ``CONTROL.core_reset``.
+It flushes the core at record boundaries and leaves the fabric side and the
+settings as they are:
+
+1. the input stage stops accepting shot starts, and the second pass starts no
+   further record;
+2. the FIFO's read side finishes any record whose first beat has left, then
+   clears its read pointer and acknowledges (read side first);
+3. the core clears the write pointer, the shot state, both return-list banks,
+   the second pass and the core counters, and sets ``STATUS.core_reset_done``;
+4. the SoC clears ``CONTROL.core_reset``; the core leaves reset, arms the
+   input stage again and clears ``STATUS.core_reset_done``.
+
+The minimum length of a core-only reset counts from ``STATUS.core_reset_done``.
+Only ``rst_n`` clears the FIFO pointers asynchronously.

@@ -411,3 +411,178 @@ settings as they are:
 
 The minimum length of a core-only reset counts from ``STATUS.core_reset_done``.
 Only ``rst_n`` clears the FIFO pointers asynchronously.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - ``adc_hr``
+     - 7.1428 ns
+     - west pin
+     - HR enable chain of the clock mux; master of ``core`` in HR.
+   * - ``adc_lr``
+     - 10.0 ns
+     - west pin
+     - LR enable chain; master of ``core`` in LR.
+   * - ``core``
+     - 7.1428 or 10.0 ns
+     - scan mux output
+     - Every core flop and the core-side clock pins of all seven macros.
+   * - ``fab_clk``
+     - 13.333 ns
+     - east pin
+     - Register port, record FIFO read side (port B of both 2P macros).
+   * - ``scan_clk``
+     - 40 ns
+     - south pin
+     - Every scan flop in mode shift.
+
+The two ADC clocks enter at the middle of the west edge and run on a buffered
+trunk to the clock mux, which is placed at the centroid of the core sinks.
+The mux is two enable chains of two flops each, one kit clock gate per clock
+and an OR cell; a scan mux behind it selects ``scan_clk`` in scan mode.
+The generated clock ``core`` is defined at that scan mux's output.
+``fab_clk`` has its own scan mux.
+Integrated clock gates with a test enable sit at the first level of the tree.
+
+The insertion budget from the ADC pin to a core sink is 2.7 ns at the slow
+corner: 0.5 ns on the trunk to the mux, 0.7 ns through the clock gate, the OR
+and the scan mux, 1.3 ns in the tree below the mux, and 0.2 ns of margin.
+Skew must stay within 0.6 ns.
+The tree uses clusters of at most eight sinks, because Liberty limits every
+IHP cell to a fanout of eight.
+
+AFE inputs and ``afe_gain_step`` are timed against the clock edge at the pin,
+since the AFE specifies them there.
+The insertion delay therefore adds to the input hold requirement: with 0.4 ns
+of hold margin from the AFE and an insertion of up to 2.7 ns, every one of
+the 50 AFE input bits needs hold buffers at the fast corner.
+The output path has 7.1428 - 2.5 = 4.64 ns in HR, from which the insertion
+delay (about 2.5 ns) and the clock-to-output of the flag flop leave about
+1.5 ns of wire, so the gain step sits beside the west pins.
+The fabric ports are timed against the mean clock arrival at their registers,
+because the SoC balances ``fab_clk`` to them.
+Scan ports use 40% of the scan period against the pin.
+``scan_clock_observe`` is a generated clock on its port and is not part of
+the insertion and skew figures.
+
+Crossings use two-flop synchronizers: the FIFO's Gray pointers, the
+request/acknowledge bits of the settings update, the core access and the
+core-only reset, the status bits and the mux enables.
+Held data crosses qualified by them.
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 7.0
+ns with ``set_false_path -hold``.
+
+Floorplan
+=========
+
+The core is sized so that the synthesized standard-cell area plus the macro
+area fills 56% of it, with a 1.5:1 outline, long side east-west.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 30 20 15 15 20
+
+   * - Macro
+     - Use
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - raw A, raw B
+     - 596.48
+     - 118.78
+     - 2 x 70,850
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - filter A, filter B
+     - 784.48
+     - 118.78
+     - 2 x 93,181
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - template store
+     - 784.48
+     - 64.36
+     - 50,489
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - record FIFO Q0, Q1
+     - 702.83
+     - 136.97
+     - 2 x 96,267
+
+The macro area is 571,083 um2.
+With about 500,000 um2 of cells the core is
+``sqrt(1,071,083 / 0.56 / 1.5) = 1,129`` um tall and 1,694 um wide.
+The macros have their signal pins on the bottom edge on Metal2, and Metal1
+to Metal4 are blocked over them, so no signal crosses a macro row.
+Four rows run along the long edges with their pins toward the core.
+
+.. list-table:: Macro rows
+   :header-rows: 1
+   :widths: 20 35 15 30
+
+   * - Row
+     - Macros
+     - Orientation
+     - Position
+   * - north outer
+     - record FIFO Q0, Q1
+     - R0
+     - east end, channel open to the east at the fabric pins
+   * - north inner
+     - raw A, filter A
+     - R0
+     - west end
+   * - south inner
+     - raw B, filter B
+     - MX
+     - east end
+   * - south outer
+     - template store
+     - MX
+     - west end, channel open to the west beside the filter
+
+The outer rows reach the core through channels of at least 80 um.
+Each outer row and its inner row are pushed to opposite ends, so that the
+channel opens where its logic sits.
+Halos are 20 um on a macro's pin edge and 10 um on the others.
+The band between the inner rows is about 470 um tall.
+The datapath runs west to east through it: input stage, gain step, filter and
+CFAR beside the AFE pins; the shot-buffer write path and the second pass in
+the middle, between the pin edges of both buffer pairs; the record builder,
+the FIFO write side, the register port and the synchronizers at the east.
+
+Power grid
+==========
+
+The grid has Metal1 followpins, Metal5 horizontal straps and TopMetal1
+vertical straps, and Metal5 straps cross every macro's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``).
+The block's supply pins are the TopMetal1 straps.
+TopMetal2 belongs to the SoC, and nothing of the block is drawn on it.
+
+The SoC is assumed to run horizontal TopMetal2 straps over the block, VDD and
+VSS alternating, each net at a pitch of 100 um.
+The block is fed where those straps cross its TopMetal1 straps, and static
+IR drop is judged with sources at those crossings only.
+The limit is 3% per rail (36 mV at 1.2 V), the block's share of the SoC's
+budget.
+
+Scan
+====
+
+Every core and fabric flop except the mux enable chains is a mux-D scan flop
+(``sg13g2_sdfrbpq_1``), swapped after the floorplan and stitched by location
+after global placement into eight chains: six on ``core`` flops and two on
+``fab_clk`` flops, with lengths within 10%.
+A lockup latch sits where a chain changes tree.
+No chain ends on a synchronizer's first stage.
+In ``scan_mode`` every flop is clocked by ``scan_clk`` through the scan
+muxes, and the reset synchronizers pass ``rst_n`` through.
+The clock gates' test enable is ``scan_enable``.

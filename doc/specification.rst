@@ -136,7 +136,8 @@ with the shot mode's ``split_delta`` ``D`` (unsigned).
 The state is: ``open``, ``falling``, ``start``, ``peak``, ``peak_first``,
 ``peak_last``, ``valley``, ``valley_index`` and ``overrange``.
 For each sample ``n`` with detection ``d[n]``, filter output ``y = y[n]`` and
-raw overrange bit ``o = o[n]``:
+overrange span ``o = o[n-TAPS+1] | ... | o[n]`` (the overrange bits of every
+raw sample that the filter output ``y[n]`` takes in, within the shot):
 
 1. ``d[n] = 0``: if a return is open it is listed with ``end = n-1``, and
    ``open`` is cleared.
@@ -204,8 +205,9 @@ Width is ``end - start + 1`` samples, held at 1,023.
 Records
 =======
 
-A record is one 64-bit word, followed by eight raw-window beats when the
-shot mode's ``window_enable`` is set.
+A record is one 64-bit word, followed by eight raw-window beats when
+``window_enable`` was set at the shot's start (it is kept with the shot's
+return-list bank).
 ``rec_last`` marks the last beat of a record.
 
 .. list-table:: Detection record
@@ -247,7 +249,7 @@ shot mode's ``window_enable`` is set.
      - Zero.
    * - 7:0
      - shot
-     - Shot number: accepted shot starts since reset, modulo 256, the first being 0.
+     - Shot number: accepted shot starts (skipped shots included) since ``rst_n`` or the core-only reset, modulo 256, the first being 0.
 
 The raw window is the eight shot words from word
 ``ws = max(0, min((p >> 2) - 4, 248))``, in order.

@@ -395,6 +395,13 @@ mux enable chains).
 Its minimum length is 60 ns, four ``fab_clk`` cycles.
 During it and until each domain's release, ``rec_valid`` and ``reg_ack`` are
 low, ``afe_gain_step`` is low, and the input stage takes no word.
+The fabric domain leaves reset on the second rising edge of ``fab_clk`` after
+``rst_n`` rises.
+The core clock starts after the HR enable chain has seen two ``adc_hr``
+edges, and the core domain leaves reset two core edges later.
+A register request made before the fabric domain's release is held by the
+SoC and answered as usual once the release has happened, so its latency
+counts from the release.
 Template contents and the shot buffers are kept; every register and counter
 returns to its reset value.
 

@@ -193,7 +193,7 @@ Range, in 1/64 sample from the shot's first sample:
 * saturated, or ``q != p`` (a plateau): ``R = 32 (p + q)``, the plateau's
   midpoint;
 * otherwise, ``p = 0`` or ``p = N-1``: ``R = 64 p``;
-* otherwise, with ``num = a - c`` and ``den = 2b - a - c``: ``R = 64 p + f``,
+* otherwise, with ``num = c - a`` and ``den = 2b - a - c``: ``R = 64 p + f``,
   where ``f = 0`` if ``den <= 0``, else
   ``f = sign(num) * min(32, floor(32 |num| / den))``.
 

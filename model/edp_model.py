@@ -264,7 +264,7 @@ class Measurement:
 
 
 def parabola_fraction(a, b, c):
-    numerator = a - c
+    numerator = c - a
     denominator = 2 * b - a - c
     if denominator <= 0:
         return 0

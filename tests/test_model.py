@@ -117,10 +117,10 @@ def test_open_return_closes_at_the_last_sample():
 # Second pass
 
 def test_parabola_fraction():
-    # num = -50, den = 150, 32 x 50 / 150 = 10.67
-    assert edp.parabola_fraction(100, 200, 150) == -10
-    assert edp.parabola_fraction(150, 200, 100) == 10
-    assert edp.parabola_fraction(200, 200, 100) == 32
+    # num = 50, den = 150, 32 x 50 / 150 = 10.67, towards the higher neighbour
+    assert edp.parabola_fraction(100, 200, 150) == 10
+    assert edp.parabola_fraction(150, 200, 100) == -10
+    assert edp.parabola_fraction(200, 200, 100) == -32
     assert edp.parabola_fraction(100, 100, 100) == 0
     assert edp.parabola_fraction(300, 200, 300) == 0
 
@@ -129,8 +129,8 @@ def test_interpolated_range():
     scaled = [0] * N
     scaled[400:403] = [300, 500, 200]
     entry = Return(400, 401, 401, 401, 500, 0)
-    # num = 100, den = 500, f = 6
-    assert edp.measure(entry, scaled) == edp.Measurement(64 * 401 + 6, 500, 2, 0)
+    # num = -100, den = 500, f = -6
+    assert edp.measure(entry, scaled) == edp.Measurement(64 * 401 - 6, 500, 2, 0)
 
 
 def test_plateau_midpoint():
@@ -240,7 +240,7 @@ def test_one_return_through_the_chain():
     samples[400:403] = [300, 500, 200]
     result = edp.run_case(identity_case(shot_words(samples)))
     # threshold 256 on an empty window, so 300 and 500 are detected and 200 is not
-    expected = edp.record_word(5, 0, 64 * 401 + 6, 500, 2, 0, 0, 0, 0, 0)
+    expected = edp.record_word(5, 0, 64 * 401 - 6, 500, 2, 0, 0, 0, 0, 0)
     assert result.beats == [(1, expected)]
     assert result.counters == {"SHOTS": 1, "SKIPPED_SHOTS": 0, "DROPPED_RECORDS": 0, "OVERFLOW_SHOTS": 0}
 

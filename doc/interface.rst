@@ -214,6 +214,8 @@ Fields not listed read zero.
 A write to ``CONTROL`` bits 0 and 1 or to a per-mode setting is staged and
 applied as the specification's section Settings describes; ``core_reset`` and
 ``observe_enable`` act at once, through synchronizers.
+Every ``CONTROL`` write counts as a settings write, so it waits (no
+``reg_ack``) while an earlier settings update is still pending.
 The core counters and the template store are read and written through the
 core handshake; the counters are cleared by ``rst_n`` and by the core-only
 reset.
@@ -238,7 +240,7 @@ Requests that meet
    * - ``CONTROL.mode`` write of the mode already in effect
      - No clock change; the input stage arms when the request is applied.
    * - Core-only reset while a record is leaving
-     - The record's remaining beats leave first; no record is cut.
+     - A record whose first beat is at the port is finished first; no record is cut.
    * - Core-only reset while the second pass writes a record into the FIFO
      - The record is completed in the FIFO and is then cleared with it, unless its first beat has already left.
    * - Register access during a mode switch

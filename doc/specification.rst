@@ -411,8 +411,9 @@ settings as they are:
 
 1. the input stage stops accepting shot starts, and the second pass starts no
    further record;
-2. the FIFO's read side finishes any record whose first beat has left, then
-   clears its read pointer and acknowledges (read side first);
+2. the FIFO's read side finishes any record whose first beat is at the port
+   (``rec_valid`` high), then clears its read pointer and acknowledges (read
+   side first); while the fabric holds ``rec_ready`` low the reset waits;
 3. the core clears the write pointer, the shot state, both return-list banks,
    the second pass and the core counters, and sets ``STATUS.core_reset_done``;
 4. the SoC clears ``CONTROL.core_reset``; the core leaves reset, arms the

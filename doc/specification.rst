@@ -169,7 +169,7 @@ no more than a narrow one.
 The list takes the first ``RETURNS`` returns of the shot in this order, which
 is range order.
 A ninth return sets the shot's ``more`` flag and is otherwise dropped.
-Up to four returns can be listed in one cycle (one per lane).
+Up to three returns can be listed in one cycle.
 
 Each entry holds ``start``, ``end``, ``peak_first``, ``peak_last`` (10 bits
 each), ``peak`` (19 bits) and ``overrange``.

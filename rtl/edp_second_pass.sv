@@ -10,7 +10,6 @@ module edp_second_pass
   input  logic                              rst_n,
   input  logic                              clear,
   input  logic                              stop,
-  input  logic                              window_enable,
   input  logic [8:0]                        fifo_free,
 
   // Return-list banks
@@ -18,6 +17,7 @@ module edp_second_pass
   input  logic [1:0][3:0]                   bank_count,
   input  logic [1:0]                        bank_more,
   input  logic [1:0]                        bank_mode,
+  input  logic [1:0]                        bank_window,
   input  logic [1:0][4:0]                   bank_channel,
   input  logic [1:0][7:0]                   bank_number,
   input  logic [1:0][8:0]                   bank_length,
@@ -247,7 +247,7 @@ module edp_second_pass
       shot_channel   <= bank_channel[pick_bank];
       shot_number    <= bank_number[pick_bank];
       shot_last_word <= 8'(bank_length[pick_bank] - 9'd1);
-      shot_window    <= window_enable;
+      shot_window    <= bank_window[pick_bank];
     end
   end
 

@@ -360,6 +360,7 @@ module purcell_edp
   logic [1:0][3:0]         bank_count;
   logic [1:0]              bank_more;
   logic [1:0]              bank_mode;
+  logic [1:0]              bank_window;
   logic [1:0][4:0]         bank_channel;
   logic [1:0][7:0]         bank_number;
   logic [1:0][8:0]         bank_length;
@@ -384,6 +385,7 @@ module purcell_edp
     .rst_n             (core_rst_n),
     .clear             (clear),
     .split_delta       (split_delta),
+    .window_enable     (window_enable),
     .c_valid           (c_valid),
     .c_first           (c_first),
     .c_index           (c_index),
@@ -408,6 +410,7 @@ module purcell_edp
     .bank_count        (bank_count),
     .bank_more         (bank_more),
     .bank_mode         (bank_mode),
+    .bank_window       (bank_window),
     .bank_channel      (bank_channel),
     .bank_number       (bank_number),
     .bank_length       (bank_length),
@@ -461,12 +464,12 @@ module purcell_edp
     .rst_n              (core_rst_n),
     .clear              (clear),
     .stop               (stop),
-    .window_enable      (window_enable),
     .fifo_free          (fifo_free),
     .bank_ready         (bank_ready),
     .bank_count         (bank_count),
     .bank_more          (bank_more),
     .bank_mode          (bank_mode),
+    .bank_window        (bank_window),
     .bank_channel       (bank_channel),
     .bank_number        (bank_number),
     .bank_length        (bank_length),

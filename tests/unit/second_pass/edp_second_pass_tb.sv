@@ -20,12 +20,12 @@ module edp_second_pass_tb;
   // Unit ports
   logic                      clear = 1'b0;
   logic                      stop = 1'b0;
-  logic                      window_enable = 1'b0;
   logic [8:0]                fifo_free = '0;
   logic [1:0]                bank_ready = '0;
   logic [1:0][3:0]           bank_count = '0;
   logic [1:0]                bank_more = '0;
   logic [1:0]                bank_mode = '0;
+  logic [1:0]                bank_window = '0;
   logic [1:0][4:0]           bank_channel = '0;
   logic [1:0][7:0]           bank_number = '0;
   logic [1:0][8:0]           bank_length = '0;
@@ -68,12 +68,12 @@ module edp_second_pass_tb;
     .rst_n               (rst_n),
     .clear               (clear),
     .stop                (stop),
-    .window_enable       (window_enable),
     .fifo_free           (fifo_free),
     .bank_ready          (bank_ready),
     .bank_count          (bank_count),
     .bank_more           (bank_more),
     .bank_mode           (bank_mode),
+    .bank_window         (bank_window),
     .bank_channel        (bank_channel),
     .bank_number         (bank_number),
     .bank_length         (bank_length),
@@ -337,7 +337,7 @@ module edp_second_pass_tb;
     bank_mode[pair] <= header[14];
     bank_channel[pair] <= header[19:15];
     bank_number[pair] <= header[27:20];
-    window_enable <= header[28];
+    bank_window[pair] <= header[28];
     raise_request[pair] <= 1'b1;
     @(posedge clk);
     raise_request[pair] <= 1'b0;
@@ -392,8 +392,8 @@ module edp_second_pass_tb;
       if (waited >= WAIT_LIMIT) begin
         report($sformatf("shot %0d never picked", shot));
       end
-      // Setting changes after the pick must not reach the bank in progress
-      window_enable <= $urandom_range(1, 0);
+      // Header changes after the pick must not reach the bank in progress
+      bank_window[pair] <= $urandom_range(1, 0);
     end
 
     if (header[39]) begin

@@ -52,8 +52,8 @@ Parameters
      - Value
      - Use
    * - ``TAPS``
-     - 12
-     - Template taps, 4-bit signed coefficients (8 to 16 allowed; set from the first synthesis).
+     - 8
+     - Template taps, 4-bit signed coefficients. Set from the first synthesis, where 8 taps came nearest to the 31,000-cell estimate (runs, first synthesis).
    * - ``WINDOW``
      - 32
      - CFAR window, samples.
@@ -83,7 +83,7 @@ The filter output is the full-width signed sum
 
 so the delay line is cleared at each shot start and no sample of the previous
 shot (or of another pixel) reaches the first outputs.
-With 12 taps ``y`` lies within ``-98,208`` to ``85,932``; the datapath carries
+With 8 taps ``y`` lies within ``-65,472`` to ``57,288``; the datapath carries
 19 bits signed, which holds 16 taps.
 Range is measured at the filter output; the template's own delay (the index of
 its centroid) is the SoC's to subtract.
@@ -288,8 +288,12 @@ AFE register (edge 0).
      - Coefficients loaded into the four per-phase copies; the shot's first word enters the filter, delayed four stages to match.
    * - 5 to 7
      - Filter partial products and carry-save stages; ``y`` registered at 7.
-   * - 8 to 12
-     - CFAR window, threshold and compare; first-pass return tracking; shot-buffer writes of the raw word (with its detection bits) and the filter word.
+   * - 8 to 9
+     - CFAR cell sums and threshold at 8, compare at 9, where each word leaves with its detection bits.
+   * - 10
+     - Shot-buffer writes of the raw word (with its detection bits) and the filter word; return tracker compares.
+   * - 11 to 12
+     - Return tracker state; list entries and the bank's ready flag at 12.
 
 The template read at edge 1 is captured at edge 2 into a register that only
 shot-start reads load.
@@ -311,17 +315,16 @@ counted in ``SKIPPED_SHOTS``, sends no record, and leaves the pair choice as
 it was.
 Its words are still taken, and gain step still works.
 
-The first pass decides the last cell of shot ``K`` about 12 cycles after that
-word was captured, and the return list is complete one cycle later.
-The second pass of shot ``K`` starts then, so at the minimum spacing it runs
-from about cycle 13 of shot ``K+1``.
-It spends at most 30 cycles a return: 3 filter-buffer reads, 2 cycles of
-read latency, 7 cycles of division and record assembly, and 9 cycles to write
-the record and eight window beats, which is 21 cycles, leaving 9 cycles of
-margin.
-Eight returns therefore end by cycle 13 + 240 = 253 of shot ``K+1``, and the
-pair is released after the last buffer read, before shot ``K+2`` makes its
-first buffer write at cycle 256 + 8 of shot ``K+1``.
+The first pass lists the last return of shot ``K`` at edge 12 of the shot's
+last word, and the second pass takes the bank one cycle later, so at the
+minimum spacing it runs from cycle 13 of shot ``K+1``.
+It may spend at most 30 cycles a return.
+The second pass as built takes 19 cycles a return with a window (two
+filter-word reads, six divider cycles, the record and eight window beats) and
+14 without, so eight returns end by cycle 13 + 8 x 19 = 165 of shot ``K+1``,
+and at the 30-cycle bound by cycle 253.
+The pair is released after the last buffer read, before shot ``K+2`` makes its
+first buffer write at cycle 256 + 10 of shot ``K+1``.
 A shot closed early by the next shot start is analysed the same way; a
 further early shot start can then find its pair still held and is skipped.
 

@@ -2,7 +2,7 @@
 package edp_pkg;
 
   // Template taps, set from the first synthesis (8 to 16 allowed)
-  localparam int TAPS = 12;
+  localparam int TAPS = 8;
 
   // Sample and filter widths
   localparam int SAMPLE_BITS = 10;

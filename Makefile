@@ -1,0 +1,27 @@
+# Purcell-EDP
+
+PYTHON_EXE ?= python3
+
+.PHONY: ci cases model-test bench
+
+# Landing checks, as CI runs them
+ci:
+	bash tests/ci.sh
+
+# Reference model and the cases that the testbench reads
+cases:
+	python3 tests/generate_cases.py
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# Sign-off's function checks on the RTL
+bench:
+	signoff run signoff/purcell_edp.toml --only lock,design,bench --out build/signoff/bench
+
+include flow/flow.mk
+
+# Global placement alone, for CI
+.PHONY: place-gp
+place-gp:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Landing checks: model, cases, unit benches, sign-off's function checks,
+# the flow through global placement with the early sign-off and the
+# floorplan check. Prints one line per check and a closing count.
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+export PYTHON_EXE=${PYTHON_EXE:-python3}
+CORES=${CI_CORES:-8}
+OUT=build/ci
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  local log="$OUT/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/      /'
+  fi
+}
+
+# signoff exits 0 on PARTIAL and OPEN, which pass here
+run_signoff() {
+  local log_name=$1
+  shift
+  signoff "$@" > "$OUT/$log_name" 2>&1
+  local status=$?
+  cat "$OUT/$log_name"
+  [ $status -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$OUT/$log_name"
+}
+
+cases_unchanged() {
+  python3 tests/generate_cases.py > /dev/null || return 1
+  git diff --exit-code --stat -- tests/cases
+}
+
+# Reference model and generated cases
+check model python3 -m pytest -q tests/test_model.py
+check cases cases_unchanged
+
+# Unit benches
+check unit_clock_reset make -C tests/unit/clock_reset all
+check unit_front make -C tests/unit/front run
+check unit_first_pass make -C tests/unit/first_pass all bad
+check unit_second_pass make -C tests/unit/second_pass verilator icarus
+check unit_fabric make -C tests/unit/fabric all
+
+# Sign-off: lock, design, bench and mutants on the RTL
+check signoff_function run_signoff function.log run signoff/purcell_edp.toml \
+  --only lock,design,bench,mutants -j "$CORES" --out "$OUT/signoff_function"
+
+# Flow through global placement, then the early sign-off and the floorplan check
+check flow_place make place-gp NUM_CORES="$CORES"
+check signoff_early run_signoff early.log run signoff/purcell_edp.toml \
+  --early build/flow/results/ihp-sg13g2/purcell_edp/base/3_3_place_gp.odb --out "$OUT/signoff_early"
+check floorplan make check-placed-ci
+
+echo "checks: $passed passed, $failed failed"
+if [ $failed -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi

@@ -80,7 +80,8 @@
       "+test=stalls",
       "+test=clipped",
       "+test=template_race",
-      "+test=reset_lr"
+      "+test=reset_lr",
+      "+test=mode_switch +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

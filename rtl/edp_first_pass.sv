@@ -109,6 +109,36 @@ module edp_first_pass
   assign word_analysed = c_valid & (c_first ? ~pair_held[next_pair] : shot_analysed);
   assign word_pair = c_first ? next_pair : last_pair;
 
+  // Overrange span over the filter's taps
+  // A return's overrange flag takes every raw sample that its filter outputs
+  // take in, so a clip shorter than the filter delay still marks it. Words
+  // of the previous shot never count.
+  logic [4*LANES-1:0]                    overrange_history;
+  logic [4*LANES-1:0]                    overrange_earlier;
+  logic [5*LANES-1:0]                    overrange_samples;
+  logic [LANES-1:0]                      overrange_span;
+
+  assign overrange_earlier = c_first ? '0 : overrange_history;
+  assign overrange_samples = {c_overrange, overrange_earlier};
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      overrange_span[lane] = |overrange_samples[4 * LANES + lane -: TAPS];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrange_history <= '0;
+    end
+    else if (clear) begin
+      overrange_history <= '0;
+    end
+    else if (c_valid) begin
+      overrange_history <= overrange_samples[5*LANES-1:LANES];
+    end
+  end
+
   // Raw word: detection bits on top, lane j {overrange, sample} at 11j
   always_comb begin
     raw_word[47:44] = c_detect;
@@ -214,7 +244,7 @@ module edp_first_pass
     .c_index          (c_index),
     .c_y              (c_y),
     .c_detect         (c_detect),
-    .c_overrange      (c_overrange),
+    .c_overrange      (overrange_span),
     .split_delta      (split_delta[c_mode]),
     .entry_valid      (entry_valid),
     .entry_first      (entry_first),

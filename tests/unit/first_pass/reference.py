@@ -4,12 +4,23 @@
 import argparse
 import os
 import random
+import re
 
 LANES = 4
 SHOT_WORDS = 256
 RETURNS = 8
 Y_MIN = -(1 << 18)
 Y_MAX = (1 << 18) - 1
+
+
+def package_taps():
+    text = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../../rtl/edp_pkg.sv")).read()
+    return int(re.search(r"localparam int TAPS = (\d+);", text).group(1))
+
+
+def overrange_span(overrange):
+    taps = package_taps()
+    return [int(any(overrange[max(0, n - taps + 1):n + 1])) for n in range(len(overrange))]
 
 
 def find_returns(detect, y, overrange, delta, closed_at=None):
@@ -247,7 +258,8 @@ def main():
         for shot in analysed:
             delta = split_delta[shot["mode"]]
             closed_at = []
-            returns = find_returns(shot["detect"], shot["y"], shot["overrange"], delta, closed_at)
+            span = overrange_span(shot["overrange"])
+            returns = find_returns(shot["detect"], shot["y"], span, delta, closed_at)
             listed = returns[:RETURNS]
             more = int(len(returns) > RETURNS)
             statistics["returns"] += len(returns)

@@ -67,6 +67,7 @@ module edp_matched_filter #(
   logic [LANES-1:0][MIDDLE_ROWS-1:0][FILTER_BITS-1:0]          middle_rows_q;
   logic [LANES-1:0][1:0][FILTER_BITS-1:0]                      final_rows;
   logic [LANES-1:0][1:0][FILTER_BITS-1:0]                      final_rows_q;
+  logic [LANES-1:0][FILTER_BITS-1:0]                           final_sum;
 
   logic [STAGES:1]                                             stage_valid;
   logic [STAGES:1]                                             stage_first;
@@ -153,6 +154,9 @@ module edp_matched_filter #(
       .rows_in  (middle_rows_q[lane]),
       .rows_out (final_rows[lane])
     );
+
+    // Edge 7 sum
+    assign final_sum[lane] = final_rows_q[lane][0] + final_rows_q[lane][1] + SIGN_CORRECTION;
   end
 
   // Filter stages
@@ -164,9 +168,7 @@ module edp_matched_filter #(
     end else begin
       middle_rows_q <= middle_rows;
       final_rows_q <= final_rows;
-      for (int lane = 0; lane < LANES; lane++) begin
-        f_y[lane] <= final_rows_q[lane][0] + final_rows_q[lane][1] + SIGN_CORRECTION;
-      end
+      f_y <= final_sum;
     end
   end
 

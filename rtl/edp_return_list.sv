@@ -54,19 +54,21 @@ module edp_return_list
   output logic                                 list_overrange
 );
 
-  logic [1:0][RETURNS-1:0][9:0]                slot_start;
-  logic [1:0][RETURNS-1:0][9:0]                slot_end;
-  logic [1:0][RETURNS-1:0][9:0]                slot_peak_first;
-  logic [1:0][RETURNS-1:0][9:0]                slot_peak_last;
-  logic [1:0][RETURNS-1:0][FILTER_BITS-1:0]    slot_peak;
-  logic [1:0][RETURNS-1:0]                     slot_overrange;
+  // Entry slots, bank 1 above bank 0
+  logic [2*RETURNS-1:0][9:0]                   slot_start;
+  logic [2*RETURNS-1:0][9:0]                   slot_end;
+  logic [2*RETURNS-1:0][9:0]                   slot_peak_first;
+  logic [2*RETURNS-1:0][9:0]                   slot_peak_last;
+  logic [2*RETURNS-1:0][FILTER_BITS-1:0]       slot_peak;
+  logic [2*RETURNS-1:0]                        slot_overrange;
+  logic [3:0]                                  list_slot;
 
   logic [1:0]                                  bank_write;
   logic [3:0]                                  base;
   logic [3:0]                                  total;
   logic                                        more_before;
   logic [RETURNS-1:0]                          slot_write;
-  logic [RETURNS-1:0][ENTRIES-1:0]             slot_entry;
+  logic [RETURNS*ENTRIES-1:0]                  slot_entry;
   logic [RETURNS-1:0][9:0]                     write_start;
   logic [RETURNS-1:0][9:0]                     write_end;
   logic [RETURNS-1:0][9:0]                     write_peak_first;
@@ -91,15 +93,15 @@ module edp_return_list
       write_peak[slot] = '0;
       write_overrange[slot] = 1'b0;
       for (int k = 0; k < ENTRIES; k++) begin
-        slot_entry[slot][k] = (base + 4'(k) == 4'(slot)) & (2'(k) < entry_count);
-        write_start[slot] = write_start[slot] | ({10{slot_entry[slot][k]}} & entry_start[k]);
-        write_end[slot] = write_end[slot] | ({10{slot_entry[slot][k]}} & entry_end[k]);
-        write_peak_first[slot] = write_peak_first[slot] | ({10{slot_entry[slot][k]}} & entry_peak_first[k]);
-        write_peak_last[slot] = write_peak_last[slot] | ({10{slot_entry[slot][k]}} & entry_peak_last[k]);
-        write_peak[slot] = write_peak[slot] | ({FILTER_BITS{slot_entry[slot][k]}} & entry_peak[k]);
-        write_overrange[slot] = write_overrange[slot] | (slot_entry[slot][k] & entry_overrange[k]);
+        slot_entry[slot*ENTRIES + k] = (base + 4'(k) == 4'(slot)) & (2'(k) < entry_count);
+        write_start[slot] = write_start[slot] | ({10{slot_entry[slot*ENTRIES + k]}} & entry_start[k]);
+        write_end[slot] = write_end[slot] | ({10{slot_entry[slot*ENTRIES + k]}} & entry_end[k]);
+        write_peak_first[slot] = write_peak_first[slot] | ({10{slot_entry[slot*ENTRIES + k]}} & entry_peak_first[k]);
+        write_peak_last[slot] = write_peak_last[slot] | ({10{slot_entry[slot*ENTRIES + k]}} & entry_peak_last[k]);
+        write_peak[slot] = write_peak[slot] | ({FILTER_BITS{slot_entry[slot*ENTRIES + k]}} & entry_peak[k]);
+        write_overrange[slot] = write_overrange[slot] | (slot_entry[slot*ENTRIES + k] & entry_overrange[k]);
       end
-      slot_write[slot] = |slot_entry[slot];
+      slot_write[slot] = |slot_entry[slot*ENTRIES +: ENTRIES];
     end
   end
 
@@ -117,12 +119,12 @@ module edp_return_list
       for (int bank = 0; bank < 2; bank++) begin
         for (int slot = 0; slot < RETURNS; slot++) begin
           if (bank_write[bank] & slot_write[slot]) begin
-            slot_start[bank][slot] <= write_start[slot];
-            slot_end[bank][slot] <= write_end[slot];
-            slot_peak_first[bank][slot] <= write_peak_first[slot];
-            slot_peak_last[bank][slot] <= write_peak_last[slot];
-            slot_peak[bank][slot] <= write_peak[slot];
-            slot_overrange[bank][slot] <= write_overrange[slot];
+            slot_start[bank*RETURNS + slot] <= write_start[slot];
+            slot_end[bank*RETURNS + slot] <= write_end[slot];
+            slot_peak_first[bank*RETURNS + slot] <= write_peak_first[slot];
+            slot_peak_last[bank*RETURNS + slot] <= write_peak_last[slot];
+            slot_peak[bank*RETURNS + slot] <= write_peak[slot];
+            slot_overrange[bank*RETURNS + slot] <= write_overrange[slot];
           end
         end
       end
@@ -175,11 +177,12 @@ module edp_return_list
   end
 
   // Entry read mux
-  assign list_start = slot_start[list_bank][list_index];
-  assign list_end = slot_end[list_bank][list_index];
-  assign list_peak_first = slot_peak_first[list_bank][list_index];
-  assign list_peak_last = slot_peak_last[list_bank][list_index];
-  assign list_peak = slot_peak[list_bank][list_index];
-  assign list_overrange = slot_overrange[list_bank][list_index];
+  assign list_slot = {list_bank, list_index};
+  assign list_start = slot_start[list_slot];
+  assign list_end = slot_end[list_slot];
+  assign list_peak_first = slot_peak_first[list_slot];
+  assign list_peak_last = slot_peak_last[list_slot];
+  assign list_peak = slot_peak[list_slot];
+  assign list_overrange = slot_overrange[list_slot];
 
 endmodule

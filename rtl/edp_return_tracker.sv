@@ -151,7 +151,7 @@ module edp_return_tracker
   logic [POSITIONS-1:0][SOURCES-1:0]       close_peak;
   logic [POSITIONS-1:0][SOURCES-1:0]       close_last;
   logic [POSITIONS-1:0]                    close_overrange;
-  logic [POSITIONS-1:0][ENTRIES-1:0]       close_entry;
+  logic [POSITIONS*ENTRIES-1:0]            close_entry;
   logic [1:0]                              closes;
 
   logic [POSITIONS-1:0]                    closed;
@@ -241,37 +241,37 @@ module edp_return_tracker
     end
     peak_low = WIDE_BITS'($signed(current_peak)) - WIDE_BITS'(split_delta) - WIDE_BITS'(1);
     valley_high = WIDE_BITS'($signed(current_valley)) + WIDE_BITS'(split_delta) + WIDE_BITS'(1);
+  end
 
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = 0; j < LANES; j++) begin
-        cross_higher[i][j] = $signed(c_y[i]) > $signed(word_y[j]);
-        cross_equal[i][j] = c_y[i] == word_y[j];
-        cross_lower[i][j] = ~cross_higher[i][j] & ~cross_equal[i][j];
-        cross_drop[i][j] = $signed(WIDE_BITS'($signed(c_y[i]))) <= $signed(word_low[j]);
-        cross_rise[i][j] = $signed(WIDE_BITS'($signed(c_y[i]))) >= $signed(word_high[j]);
+  for (genvar i = 0; i < LANES; i++) begin : g_compare
+    for (genvar j = 0; j < LANES; j++) begin : g_cross
+      assign cross_higher[i][j] = $signed(c_y[i]) > $signed(word_y[j]);
+      assign cross_equal[i][j] = c_y[i] == word_y[j];
+      assign cross_lower[i][j] = ~cross_higher[i][j] & ~cross_equal[i][j];
+      assign cross_drop[i][j] = $signed(WIDE_BITS'($signed(c_y[i]))) <= $signed(word_low[j]);
+      assign cross_rise[i][j] = $signed(WIDE_BITS'($signed(c_y[i]))) >= $signed(word_high[j]);
+    end
+
+    assign state_higher[i] = $signed(c_y[i]) > $signed(current_peak);
+    assign state_equal[i] = c_y[i] == current_peak;
+    assign state_drop[i] = $signed(WIDE_BITS'($signed(c_y[i]))) <= $signed(peak_low);
+    assign state_lower[i] = $signed(c_y[i]) < $signed(current_valley);
+    assign state_rise[i] = $signed(WIDE_BITS'($signed(c_y[i]))) >= $signed(valley_high);
+
+    for (genvar j = 0; j < LANES; j++) begin : g_within
+      if (j < i) begin : g_earlier
+        assign higher[i][j] = $signed(c_y[i]) > $signed(c_y[j]);
+        assign equal[i][j] = c_y[i] == c_y[j];
+        assign lower[i][j] = ~higher[i][j] & ~equal[i][j];
+        assign drop[i][j] = $signed(WIDE_BITS'($signed(c_y[i]))) <= $signed(low[j]);
+        assign rise[i][j] = $signed(WIDE_BITS'($signed(c_y[i]))) >= $signed(high[j]);
       end
-
-      state_higher[i] = $signed(c_y[i]) > $signed(current_peak);
-      state_equal[i] = c_y[i] == current_peak;
-      state_drop[i] = $signed(WIDE_BITS'($signed(c_y[i]))) <= $signed(peak_low);
-      state_lower[i] = $signed(c_y[i]) < $signed(current_valley);
-      state_rise[i] = $signed(WIDE_BITS'($signed(c_y[i]))) >= $signed(valley_high);
-
-      for (int j = 0; j < LANES; j++) begin
-        if (j < i) begin
-          higher[i][j] = $signed(c_y[i]) > $signed(c_y[j]);
-          equal[i][j] = c_y[i] == c_y[j];
-          lower[i][j] = ~higher[i][j] & ~equal[i][j];
-          drop[i][j] = $signed(WIDE_BITS'($signed(c_y[i]))) <= $signed(low[j]);
-          rise[i][j] = $signed(WIDE_BITS'($signed(c_y[i]))) >= $signed(high[j]);
-        end
-        else begin
-          higher[i][j] = 1'b0;
-          equal[i][j] = 1'b0;
-          lower[i][j] = 1'b0;
-          drop[i][j] = 1'b0;
-          rise[i][j] = 1'b0;
-        end
+      else begin : g_later
+        assign higher[i][j] = 1'b0;
+        assign equal[i][j] = 1'b0;
+        assign lower[i][j] = 1'b0;
+        assign drop[i][j] = 1'b0;
+        assign rise[i][j] = 1'b0;
       end
     end
   end
@@ -507,7 +507,7 @@ module edp_return_tracker
     closes = 2'd0;
     for (int position = 0; position < POSITIONS; position++) begin
       for (int k = 0; k < ENTRIES; k++) begin
-        close_entry[position][k] = closed[position] & (closes == 2'(k));
+        close_entry[position*ENTRIES + k] = closed[position] & (closes == 2'(k));
       end
       closes = closes + 2'(closed[position]);
     end
@@ -519,11 +519,11 @@ module edp_return_tracker
       entry_last_source[k] = '0;
       entry_overrange[k] = 1'b0;
       for (int position = 0; position < POSITIONS; position++) begin
-        entry_start_source[k] = entry_start_source[k] | ({START_SOURCES{close_entry[position][k]}} & closed_start[position]);
-        entry_end_source[k] = entry_end_source[k] | ({END_SOURCES{close_entry[position][k]}} & closed_end[position]);
-        entry_peak_source[k] = entry_peak_source[k] | ({SOURCES{close_entry[position][k]}} & closed_peak[position]);
-        entry_last_source[k] = entry_last_source[k] | ({SOURCES{close_entry[position][k]}} & closed_last[position]);
-        entry_overrange[k] = entry_overrange[k] | (close_entry[position][k] & closed_overrange[position]);
+        entry_start_source[k] = entry_start_source[k] | ({START_SOURCES{close_entry[position*ENTRIES + k]}} & closed_start[position]);
+        entry_end_source[k] = entry_end_source[k] | ({END_SOURCES{close_entry[position*ENTRIES + k]}} & closed_end[position]);
+        entry_peak_source[k] = entry_peak_source[k] | ({SOURCES{close_entry[position*ENTRIES + k]}} & closed_peak[position]);
+        entry_last_source[k] = entry_last_source[k] | ({SOURCES{close_entry[position*ENTRIES + k]}} & closed_last[position]);
+        entry_overrange[k] = entry_overrange[k] | (close_entry[position*ENTRIES + k] & closed_overrange[position]);
       end
     end
   end

@@ -16,6 +16,7 @@ module edp_first_pass
 
   // Settings per mode
   input  logic [1:0][15:0]                     split_delta,
+  input  logic                                 mode_in_effect,
   input  logic                                 window_enable,
 
   // CFAR stream
@@ -139,6 +140,22 @@ module edp_first_pass
     end
   end
 
+  // Split delta of the mode in effect
+  // A mode switch waits until no word of a shot is left in the pipeline, so
+  // the mode in effect equals the shot mode of every word that reaches the
+  // tracker. Selecting it a cycle ahead keeps the mode mux out of the
+  // tracker's compare stage.
+  logic [15:0]                           split_delta_shot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_delta_shot <= '0;
+    end
+    else begin
+      split_delta_shot <= split_delta[mode_in_effect];
+    end
+  end
+
   // Raw word: detection bits on top, lane j {overrange, sample} at 11j
   always_comb begin
     raw_word[47:44] = c_detect;
@@ -245,7 +262,7 @@ module edp_first_pass
     .c_y              (c_y),
     .c_detect         (c_detect),
     .c_overrange      (overrange_span),
-    .split_delta      (split_delta[c_mode]),
+    .split_delta      (split_delta_shot),
     .entry_valid      (entry_valid),
     .entry_first      (entry_first),
     .entry_last       (entry_last),

@@ -385,6 +385,7 @@ module purcell_edp
     .rst_n             (core_rst_n),
     .clear             (clear),
     .split_delta       (split_delta),
+    .mode_in_effect    (mode_lr_core),
     .window_enable     (window_enable),
     .c_valid           (c_valid),
     .c_first           (c_first),

@@ -61,11 +61,16 @@ check unit_fabric make -C tests/unit/fabric all
 check signoff_function run_signoff function.log run signoff/purcell_edp.toml \
   --only lock,design,bench,mutants -j "$CORES" --out "$OUT/signoff_function"
 
-# Flow through global placement, then the early sign-off and the floorplan check
-check flow_place make place-gp NUM_CORES="$CORES"
+# Flow through placement, then the early sign-off and the floorplan check
+PLACED=build/flow/results/ihp-sg13g2/purcell_edp/base/3_place.odb
+check flow_place make place NUM_CORES="$CORES"
 check signoff_early run_signoff early.log run signoff/purcell_edp.toml \
-  --early build/flow/results/ihp-sg13g2/purcell_edp/base/3_3_place_gp.odb --out "$OUT/signoff_early"
-check floorplan make check-placed-ci
+  --early "$PLACED" --out "$OUT/signoff_early"
+check floorplan python3 flow/scripts/check_placed.py "$PLACED"
+check floorplan_rejects_flipped_macro python3 flow/tests/check_placed_flipped.py "$PLACED"
+
+# Four-state simulation: no control output unknown after reset
+check fourstate make -C tests/fourstate run bad
 
 echo "checks: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then

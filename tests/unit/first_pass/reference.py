@@ -235,19 +235,28 @@ def main():
     while len(lines) < end_line:
         lines.append(None)
 
+    # Mode in effect, one line ahead: a switch waits for an empty pipeline, so
+    # it always equals the mode of the next word to reach the tracker
+    ahead = [0] * len(lines)
+    upcoming = 0
+    for cycle in range(len(lines) - 1, -1, -1):
+        ahead[cycle] = upcoming
+        if lines[cycle] is not None:
+            upcoming = lines[cycle]["mode"]
+
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "stimulus.txt"), "w") as out:
         out.write(f"{split_delta[0]:x} {split_delta[1]:x} {len(lines):x}\n")
         for cycle, line in enumerate(lines):
             release = releases.get(cycle, 0)
             if line is None:
-                out.write("0 " * 26 + f"{release:x}\n")
+                out.write("0 " * 26 + f"{release:x} {ahead[cycle]:x}\n")
                 continue
             fields = [line["valid"], line["first"], line["index"], line["mode"],
                       line["channel"], line["number"]]
             fields += [value & 0x7FFFF for value in line["y"]]
             fields += [value & 0xFFFF for value in line["y16"]]
-            fields += line["sample"] + line["overrange"] + line["detect"] + [release]
+            fields += line["sample"] + line["overrange"] + line["detect"] + [release, ahead[cycle]]
             out.write(" ".join(f"{value:x}" for value in fields) + "\n")
 
     statistics = dict(returns=0, listed=0, more=0, splits=0, plateaus=0, open_at_end=0,

@@ -10,6 +10,7 @@ module tb_first_pass;
   logic                                 c_first = 1'b0;
   logic [7:0]                           c_index = '0;
   logic                                 c_mode = 1'b0;
+  logic                                 mode_in_effect = 1'b0;
   logic [4:0]                           c_channel = '0;
   logic [7:0]                           c_number = '0;
   logic [LANES-1:0][FILTER_BITS-1:0]    c_y = '0;
@@ -97,6 +98,7 @@ module tb_first_pass;
     int overrange[4];
     int detect[4];
     int release_mask;
+    int mode_ahead;
     int delta0;
     int delta1;
     int lines;
@@ -138,12 +140,13 @@ module tb_first_pass;
       end
 
       // Next line
-      scanned = $fscanf(stimulus_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+      scanned = $fscanf(stimulus_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                         valid, first, index, mode, channel, number,
                         y[0], y[1], y[2], y[3], y16[0], y16[1], y16[2], y16[3],
                         sample[0], sample[1], sample[2], sample[3],
                         overrange[0], overrange[1], overrange[2], overrange[3],
-                        detect[0], detect[1], detect[2], detect[3], release_mask);
+                        detect[0], detect[1], detect[2], detect[3], release_mask, mode_ahead);
+      mode_in_effect = 1'(mode_ahead);
       c_valid = 1'(valid);
       c_first = 1'(first);
       c_index = 8'(index);

@@ -1,0 +1,54 @@
+# Flow targets: OpenROAD-flow-scripts on flow/config.mk, built under build/flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/purcell_edp/$(FLOW_VARIANT)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place check-placed check-placed-ci clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+check-placed: place
+	$(PYTHON_EXE) flow/scripts/check_placed.py $(FLOW_RESULTS)/3_place.odb
+
+# Floorplan and scan check on the global placement that CI builds, and the check's own test on a flipped macro
+check-placed-ci:
+	$(PYTHON_EXE) flow/scripts/check_placed.py $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(PYTHON_EXE) flow/tests/check_placed_flipped.py $(FLOW_RESULTS)/3_3_place_gp.odb
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Slow-corner timing of the placed design in one mode: make timing-placed TIMING_MODE=hr
+TIMING_MODE ?= hr
+TIMING_STAGE ?= 3_place
+.PHONY: timing-placed
+timing-placed:
+	mkdir -p $(FLOW_WORK)/reports
+	TIMING_DB=$(FLOW_RESULTS)/$(TIMING_STAGE).odb TIMING_MODE=$(TIMING_MODE) FLOW_DIR=$(CURDIR)/flow \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  SLOW_LIB_FILES="$$($(ORFS) --silent print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+	  openroad -no_init -threads 8 -exit flow/scripts/report_timing.tcl \
+	  > $(FLOW_WORK)/reports/timing_placed_$(TIMING_MODE).txt
+	grep -A2 "^tns\|^wns\|^worst slack" $(FLOW_WORK)/reports/timing_placed_$(TIMING_MODE).txt
+
+# Setup repair at placement, so that placed timing is judged as the later stages will see it
+.PHONY: place-repair
+place-repair:
+	PLACE_DB=$(FLOW_RESULTS)/3_place.odb REPAIRED_DB=$(FLOW_RESULTS)/3_6_place_repaired.odb FLOW_DIR=$(CURDIR)/flow \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  SLOW_LIB_FILES="$$($(ORFS) --silent print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+	  DONT_USE_CELLS="$$($(ORFS) --silent print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
+	  openroad -no_init -threads 8 -exit flow/scripts/place_repair.tcl \
+	  > $(FLOW_WORK)/place_repair.log 2>&1
+	tail -n 12 $(FLOW_WORK)/place_repair.log

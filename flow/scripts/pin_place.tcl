@@ -1,0 +1,2 @@
+# Pin sides by port prefix, from floorplan.py
+source $::env(OBJECTS_DIR)/floorplan/pins.tcl

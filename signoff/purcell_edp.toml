@@ -20,6 +20,13 @@ sdc = ["flow/sdc/purcell_edp_lr.sdc"]
 name = "shift"
 sdc = ["flow/sdc/purcell_edp_shift.sdc"]
 
+# Scan ports in the functional modes: the same 40% budget as in shift, on each chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["hr", "lr"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 # Kit memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -15,6 +15,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFY
 all: verilator icarus plain-mux
 
 $(BUILD)/verilator/Vedp_clock_reset_tb: $(RTL) $(OR_RTL) $(BENCH)
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/verilator $(KIT_MODELS) $(RTL) $(OR_RTL) $(BENCH) > $(BUILD)/verilator.log 2>&1
 
 verilator: $(BUILD)/verilator/Vedp_clock_reset_tb

@@ -44,6 +44,7 @@ bad: $(SIMULATOR)
 	else echo "first_pass bad input: detected (PASS)"; fi
 
 $(SIMULATOR): $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  -DFUNCTIONAL --top-module tb_first_pass -Mdir $(BUILD)/obj $(SOURCES) > $(BUILD)/verilator.log 2>&1 \
 	  || (tail -n 30 $(BUILD)/verilator.log; exit 1)

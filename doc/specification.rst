@@ -590,12 +590,18 @@ budget.
 Scan
 ====
 
-Every core and fabric flop except the mux enable chains is a mux-D scan flop
-(``sg13g2_sdfrbpq_1``), swapped after the floorplan and stitched by location
-after global placement into eight chains: six on ``core`` flops and two on
-``fab_clk`` flops, with lengths within 10%.
-A lockup latch sits where a chain changes tree.
+Every core and fabric flop is a mux-D scan flop (``sg13g2_sdfrbpq_1``),
+except the flops clocked by the ADC clocks (the mux enable chains and their
+reset synchronizers) and the first stage of every synchronizer, 41 flops in
+all.
+The scan flops are swapped after the floorplan and stitched by location
+after global placement into eight chains of equal length: six of ``core``
+flops, and two that hold all ``fab_clk`` flops, topped up with core flops
+ahead of a lockup latch, so that each chain ends on its own tree.
 No chain ends on a synchronizer's first stage.
 In ``scan_mode`` every flop is clocked by ``scan_clk`` through the scan
 muxes, and the reset synchronizers pass ``rst_n`` through.
-The clock gates' test enable is ``scan_enable``.
+The observation gate's test enable is ``scan_enable``.
+The ADC clock gates have their test enable tied low, because in scan mode the
+core clock bypasses them, and a test enable raised in functional mode would
+open both and join two unrelated clocks.

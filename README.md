@@ -13,23 +13,30 @@ chains.
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-**Status: not signed off.** The layout has been taken through placement
-only; routing, GDS and the full `signoff run` are open (see Open items).
+![Placed layout](runs/placed_hr.png)
+
+**Status: not signed off.** The layout has been taken through placement,
+scan stitching and the early sign-off only. The clock tree, routing, GDS and
+the whole `signoff run` are open (see Open items).
 
 ## Results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells (buffers and ties aside) | about 31,000 | 38,977 at 8 taps | runs/first_synthesis.rst |
-| Throughput, HR | 560 MS/s | pending | bench `hr_workload` |
-| Throughput, LR | 400 MS/s | pending | bench `lr_workload` |
-| Gain-step latency | 8 core cycles | pending | bench `gain_step` |
-| Shortest core clock phase over 100 switches | 3.571 ns | 3.5714 ns (clock unit bench, 24 seeds) | tests/unit/clock_reset |
-| Setup at slow corner, hr, placed | WNS >= -0.36 ns | pending | runs/ |
+| Logic cells (buffers and ties aside) | about 31,000 | 38,977 at synthesis, 38,422 placed (8 taps) | runs/first_synthesis.rst, runs/placement_hr.rst |
+| Cells placed, all | 62,000 ceiling | 45,065 | runs/placement_hr.rst |
+| Throughput, HR | 560 MS/s | 560.004 MS/s | bench `hr_workload` under `signoff --only bench` |
+| Throughput, LR | 400 MS/s | 400.0 MS/s | bench `lr_workload` |
+| Gain-step latency | 8 core cycles | 2 cycles | bench `gain_step` |
+| Shortest core clock phase over 100 switches | 3.571 ns | 3.571 ns at `scan_clock_observe` (RTL) | bench `mode_switch` |
+| Setup, slow corner, hr, placed | WNS >= -0.36 ns (5%) | -0.04 ns | runs/placement_hr.rst, place-2 |
+| Utilization at floorplan | 56% | 56.01% | runs/placement_hr.rst, place-2 |
+| RTL coverage (lines, branches) | 90% | passed | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 14 of 20 | `signoff --only mutants` |
 
-## Layout
-
-The placement picture is in `runs/` once the placed run is recorded.
+Bench figures are from `signoff run --only lock,design,bench` on the commit
+that set TAPS to 8 and later commits; the gate-level runs, insertion, skew,
+hold and IR drop have not been run.
 
 ## Repository
 
@@ -65,4 +72,15 @@ It ends with a line `checks: N passed, N failed`.
 
 ## Open items
 
-Listed in `signoff/pending` with their figures, and below.
+Items that `signoff` judges stand in `signoff/pending` with their figures.
+
+- Two of the thirty mutants over all modules too many survive (24 caught,
+  26 needed); the survivors get better bench tests.
+- No clock tree, hold repair, routing, GDS, parasitics, power or IR drop yet,
+  so the full `signoff run` has not been made.
+- The own scripts for clock insertion and skew, and the scan shift
+  simulation through every chain, are not written yet.
+- The return tracker's in-cycle chain and the list write path depend on
+  repair at placement (runs/placement_hr.rst, place-1); with the current RTL
+  the placed design meets the target without it.
+- The scan-mode paths have had no hold repair: the flow closes mode hr.

@@ -113,8 +113,10 @@ Ports
      - Core clock after the scan mux, gated by ``CONTROL.observe_enable``.
 
 The ADC inputs are sampled on the rising edge of the word clock in effect.
-With ``scan_mode`` low, ``scan_enable`` and ``scan_in`` are ignored and
-``scan_out`` is low.
+With ``scan_mode`` low, ``scan_in`` is ignored and ``scan_out`` is low.
+``scan_enable`` is also the test enable of the gate in front of
+``scan_clock_observe``, so the SoC must hold it low in functional operation
+unless it wants the core clock at that port.
 
 Record stream
 =============

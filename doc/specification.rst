@@ -323,8 +323,12 @@ The second pass as built takes 19 cycles a return with a window (two
 filter-word reads, six divider cycles, the record and eight window beats) and
 14 without, so eight returns end by cycle 13 + 8 x 19 = 165 of shot ``K+1``,
 and at the 30-cycle bound by cycle 253.
-The pair is released after the last buffer read, before shot ``K+2`` makes its
-first buffer write at cycle 256 + 10 of shot ``K+1``.
+The pair is released three cycles after the second pass issues its last
+buffer read, once that read's data is captured, and so before shot ``K+2``
+makes its first buffer write at cycle 256 + 10 of shot ``K+1``.
+For example, after a shot of eight returns with windows, a following shot
+closed early after 157 words or fewer leaves the third shot skipped, and one
+of 158 words or more lets it be analysed.
 A shot closed early by the next shot start is analysed the same way; a
 further early shot start can then find its pair still held and is skipped.
 

@@ -60,6 +60,15 @@ FIRST_WRITE_EARLIEST = 8
 FIRST_WRITE_LATEST = 12
 SKIP_MARGIN = 50
 
+# Second pass as built, for cases that ask for it: an idle pass takes the bank at cycle 13 of
+# the next shot (14 cycles after the last word) and spends 19 cycles a return with a window; the
+# pair is free for a first write (edge 10 of the shot's first word) from the third cycle after
+# the pass's last cycle, once the last window word has been captured.
+PASS_START = 14
+RETURN_CYCLES_WINDOW = 19
+RELEASE_CYCLES = 3
+FIRST_WRITE_EDGE = 10
+
 # Register map
 ADDRESS_CONTROL = 0x0001
 ADDRESS_MODE_BASE = 0x0010
@@ -405,6 +414,7 @@ class Case:
     templates: list
     register_writes: list
     words: list
+    as_built: bool = False
 
 
 # Whole case
@@ -447,12 +457,14 @@ class PassTiming:
     epoch: int
     release_latest: int
     release_earliest: int
+    free_exact: int = None
 
 
 class PairTracker:
     """Bounds of the second pass that decide the skip rule, in core cycles."""
 
-    def __init__(self):
+    def __init__(self, as_built=False):
+        self.as_built = as_built
         self.analysed = []
         self.free_latest = 0
         self.free_earliest = 0
@@ -470,6 +482,10 @@ class PairTracker:
         last_write = start_cycle + FIRST_WRITE_LATEST
         if held.epoch == epoch and held.release_earliest >= last_write + SKIP_MARGIN:
             return False, "held by margin"
+        if held.epoch == epoch and held.free_exact is not None:
+            if start_cycle + FIRST_WRITE_EDGE >= held.free_exact:
+                return True, "free at the as-built release"
+            return False, "held at the as-built release"
         raise AmbiguousTiming(
             f"shot at cycle {start_cycle}: pair of the shot at cycle {held.start_cycle} is released "
             f"between cycles {held.release_earliest} and {held.release_latest}, first write "
@@ -481,10 +497,14 @@ class PairTracker:
         start_earliest = max(last_cycle + LIST_EARLIEST, self.free_earliest)
         reads = WINDOW_BEATS if window_enable else 1
         release_earliest = start_earliest + reads * listed
+        # Exact only when the pass surely starts at its list time
+        free_exact = None
+        if self.as_built and window_enable and listed and self.free_latest <= last_cycle + LIST_EARLIEST:
+            free_exact = last_cycle + PASS_START + RETURN_CYCLES_WINDOW * listed + RELEASE_CYCLES
         self.free_latest = release_latest
         self.free_earliest = release_earliest
         self.analysed.append(PassTiming(shot.start_cycle, shot.words, last_cycle, epoch,
-                                        release_latest, release_earliest))
+                                        release_latest, release_earliest, free_exact))
 
 
 def run_case(case):
@@ -493,7 +513,7 @@ def run_case(case):
         registers.write(address, data)
     mode = registers.mode
 
-    tracker = PairTracker()
+    tracker = PairTracker(case.as_built)
     beats = []
     shots = []
     counters = {"SHOTS": 0, "SKIPPED_SHOTS": 0, "DROPPED_RECORDS": 0, "OVERFLOW_SHOTS": 0}

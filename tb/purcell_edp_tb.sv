@@ -688,7 +688,7 @@ module purcell_edp_tb;
       if (!(reg_ack === 1'b1 && !reg_write_in_flight) && reg_rdata !== 32'h0) begin
         error($sformatf("reg_rdata 0x%h outside a read acknowledge", reg_rdata));
       end
-      if (scan_out !== 8'h00) error($sformatf("scan_out 0x%h with scan_mode low", scan_out));
+      if (scan_mode === 1'b0 && scan_out !== 8'h00) error($sformatf("scan_out 0x%h with scan_mode low", scan_out));
       ack_before = reg_ack;
     end
   endtask
@@ -755,8 +755,31 @@ module purcell_edp_tb;
     observe_steady(1'b0);
   endfunction
 
-  // Pulse rst_n at its minimum length, then access the port in the first cycle after
-  task automatic pulse_reset();
+  // scan_mode inside rst_n: with scan_enable high the core clock at
+  // scan_clock_observe follows scan_clk
+  task automatic scan_clock_check();
+    #(random_real(1.0, 5.0));
+    scan_mode = 1'b1;
+    #(random_real(1.0, 5.0));
+    scan_enable = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      @(posedge scan_clk);
+      #(scan_period / 4.0);
+      if (scan_clock_observe !== 1'b1) error($sformatf("scan_clock_observe %b in the high phase of scan_clk in scan mode", scan_clock_observe));
+      @(negedge scan_clk);
+      #(scan_period / 4.0);
+      if (scan_clock_observe !== 1'b0) error($sformatf("scan_clock_observe %b in the low phase of scan_clk in scan mode", scan_clock_observe));
+    end
+    scan_enable = 1'b0;
+    #(random_real(1.0, 5.0));
+    scan_mode = 1'b0;
+    #(random_real(5.0, 20.0));
+  endtask
+
+  // Pulse rst_n at its minimum length, or around a scan-mode check, then
+  // access the port in the first cycle after
+  task automatic pulse_reset(input bit scan = 1'b0);
     logic [31:0] read_data;
     @(posedge fab_clk);
     #(random_real(0.5, 6.0));
@@ -770,7 +793,8 @@ module purcell_edp_tb;
     settings_after_reset();
     ready_hold_index = -1;
     ready_pattern = READY_HIGH;
-    #(RESET_NS);
+    if (scan) scan_clock_check();
+    else #(RESET_NS);
     rst_n = 1'b1;
     reset_release = $realtime;
     reg_read(ADDRESS_ID, read_data);
@@ -1181,9 +1205,115 @@ module purcell_edp_tb;
       reg_expect(ADDRESS_SHOTS, {16'h0, counters[0] + 16'd1}, "SHOTS after the empty shot");
     end
     else note("the other mode's thresholds are negative: no boundary words there");
+    drive_gain_update();
     if (gain_episodes == 0) error("no word raised afe_gain_step");
     note($sformatf("%0d gain step episodes", gain_episodes));
     $display("FIGURE gain_step_cycles %0d", gain_latency_worst);
+  endtask
+
+  // A template whose coefficients are all zero or positive
+  function automatic bit template_positive(input int address);
+    if (!template_known[address]) return 1'b0;
+    for (int field = 0; field < 16; field++) begin
+      if (template_shadow[address][4 * field + 3]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  bit gain_write_done;
+
+  // GAIN written while a shot is open, then read back through STATUS
+  task automatic gain_write_in_shot(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] read_data;
+    bit done;
+    reg_access(1'b1, address, value, read_data, done);
+    if (!done) stop_run("GAIN write cut by a reset");
+    gain_write_done = 1'b1;
+    reg_read(ADDRESS_STATUS, read_data);
+    if (read_data[3] !== 1'b1) error("STATUS.settings_pending clear after a GAIN write in an open shot");
+  endtask
+
+  // Two back-to-back empty shots with GAIN written early in the first: the
+  // old threshold and hold act until the line ends, the new ones after it,
+  // and the settings-only update leaves the flag armed between shots.
+  // Samples stay below every threshold, so no record is due.
+  task automatic drive_gain_update();
+    int mode;
+    int threshold;
+    int hold;
+    int new_threshold;
+    int new_hold;
+    int level;
+    int channel;
+    int episodes;
+    bit applied;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] shots;
+    logic [63:0] word;
+    mode = afe_mode;
+    threshold = gain_threshold[mode];
+    hold = gain_hold[mode];
+    channel = -1;
+    for (int index = 0; index < 32; index++) begin
+      if (channel < 0 && template_positive(32 * mode + index)) channel = index;
+    end
+    if (!gain_exact || threshold < 8 || hold == 0 || hold > 200 || channel < 0
+        || case_setting(16'h0012 + (mode ? 16'd8 : 16'd0), 256) < 0
+        || case_setting(16'h0013 + (mode ? 16'd8 : 16'd0), 4096) <= 7 * threshold) begin
+      note("no GAIN update check with these settings");
+      return;
+    end
+    new_threshold = threshold / 2;
+    new_hold = hold + 5;
+    level = (new_threshold + threshold + 1) / 2;
+    address = ADDRESS_GAIN + (mode ? 16'd8 : 16'd0);
+    value = {8'h0, 8'(new_hold), 6'h0, 10'(new_threshold)};
+    reg_read(ADDRESS_SHOTS, shots);
+    drive_quiet(hold + 4);
+    episodes = gain_episodes;
+    gain_write_done = 1'b0;
+    for (int index = 0; index < 512; index++) begin
+      word = 64'h0;
+      if (index % 256 == 0) begin
+        word[44] = 1'b1;
+        word[49:45] = 5'(channel);
+      end
+      if (index == 8) begin
+        fork
+          gain_write_in_shot(address, value);
+        join_none
+      end
+      if (index == 90 && !gain_write_done) error("GAIN write in an open shot not acknowledged within 80 words");
+      // Overrange alone raises the flag without a detection
+      if (index == 100 || index == 200 || index == 261) word[40 + $urandom_range(3, 0)] = 1'b1;
+      // Above the new threshold only, and early enough for the start threshold
+      if (index == 258) word[10 * $urandom_range(3, 0) +: 10] = 10'(level);
+      drive_afe(word, 0);
+    end
+    applied = 1'b0;
+    fork
+      begin
+        wait_status(STATUS_PENDING, 32'h0, "GAIN update applied after the line");
+        applied = 1'b1;
+      end
+    join_none
+    while (!applied) drive_quiet(1);
+    drive_quiet(4);
+    note_setting(address, value);
+    if (gain_episodes - episodes != 3) error($sformatf("%0d gain step episodes in the shots after the GAIN write, 3 expected", gain_episodes - episodes));
+
+    // Between shots, armed, on the new settings
+    word = 64'h0;
+    word[10 * $urandom_range(3, 0) +: 10] = 10'(level);
+    drive_afe(word, 0);
+    drive_quiet(new_hold + 6);
+    word = 64'h0;
+    word[40 + $urandom_range(3, 0)] = 1'b1;
+    drive_afe(word, 0);
+    drive_quiet(new_hold + 6);
+    if (gain_episodes - episodes != 5) error($sformatf("%0d gain step episodes after the GAIN update, 2 expected", gain_episodes - episodes - 3));
+    reg_expect(ADDRESS_SHOTS, shots + 32'd2, "SHOTS after the GAIN update shots");
   endtask
 
   task automatic run_mode_switch();
@@ -1228,9 +1358,9 @@ module purcell_edp_tb;
     ready_pattern = READY_RANDOM;
   endtask
 
-  task automatic rst_n_cycle();
+  task automatic rst_n_cycle(input bit scan = 1'b0);
     stop_traffic();
-    pulse_reset();
+    pulse_reset(scan);
     ready_hold_index = -1;
     ready_pattern = READY_HIGH;
     reg_expect(ADDRESS_STATUS, 32'h0, "STATUS after rst_n");
@@ -1457,6 +1587,10 @@ module purcell_edp_tb;
         reg_expect(address, register_list[line][31:0] & masks[address[2:0]], "setting after the core-only reset");
       end
     end
+
+    // Scan mode within rst_n, then the case again in functional mode
+    rst_n_cycle(1'b1);
+    clean_rerun("scan mode within rst_n");
   endtask
 
   bit pending_probe_busy;

@@ -107,6 +107,8 @@ class Traffic:
     def __init__(self, seed, first_mode, window_enable, settings, templates):
         self.seed = seed
         self.rng = random.Random(seed)
+        # afe_channel counts only with the shot start, so every other word carries noise there
+        self.channel_rng = random.Random(seed + 1000000)
         self.first_mode = first_mode
         self.mode = first_mode
         self.window_enable = window_enable
@@ -114,6 +116,7 @@ class Traffic:
         self.templates = templates
         self.words = []
         self.switch_to = None
+        self.as_built = False
         self.notes = []
         self.checks = []
 
@@ -124,9 +127,11 @@ class Traffic:
         return writes
 
     def case(self):
-        return edp.Case(list(self.templates), self.register_writes(), list(self.words))
+        return edp.Case(list(self.templates), self.register_writes(), list(self.words), self.as_built)
 
     def _next_word(self, **fields):
+        if not fields.get("shot_start"):
+            fields["channel"] = self.channel_rng.randrange(32)
         if self.switch_to is not None:
             fields.update(switch=1, switch_mode=self.switch_to)
             self.switch_to = None
@@ -426,7 +431,29 @@ def review(seed):
     traffic.random_shot(rng.randrange(32), 3)
     traffic.notes.append(f"Shot 14 (LR) closes just before the switch to HR with a return of {middle} codes "
                          "at sample 1010, detected with the LR settings and not with the HR settings.")
-    traffic.checks.append(none_skipped)
+
+    # R4 at the release itself: the shot after a short one claims the pair of eight windowed
+    # returns one cycle before and exactly when the second pass as built frees it
+    traffic.as_built = True
+    boundary = (edp.PASS_START - 1 + edp.RETURN_CYCLES_WINDOW * edp.RETURNS + edp.RELEASE_CYCLES
+                - edp.FIRST_WRITE_EDGE)
+    for words in (boundary - 1, boundary):
+        traffic.idle(400)
+        traffic.random_shot(rng.randrange(32), 8, early=True)
+        traffic.random_shot(rng.randrange(32), 1, words=words, spacing=60)
+        traffic.random_shot(rng.randrange(32), 2)
+    traffic.idle(64)
+    traffic.notes.append(f"Shots 16 to 21 (HR) are two groups of a shot with eight returns, a shot closed early "
+                         f"after {boundary - 1} or {boundary} words, and a third shot, whose first buffer write "
+                         "comes one cycle before or exactly when the second pass as built releases the first "
+                         "shot's pair (the specification, section Shot timing and buffer pairs: cycles 13 to "
+                         "164 of the second shot, then the last window word's capture), so shot 18 is skipped "
+                         "and shot 21 is analysed.")
+    traffic.checks += [
+        lambda result: [shot.analysed for shot in result.shots].count(False) == 1,
+        lambda result: result.shots[18].decision == "held at the as-built release",
+        lambda result: result.shots[21].decision == "free at the as-built release",
+    ]
     return traffic
 
 
@@ -524,7 +551,99 @@ def clipped(seed):
     traffic.checked_shot(BOXCAR_CHANNEL, SHOT_WORDS, 30.0, 2.0, flats=[(0, 6, clip), (400, 25, clip), (1014, 10, clip)])
     traffic.notes.append("Shots 7 and 8 are LR on the boxcar template of channel 31 with buffer_shift 0, "
                          "so strong returns saturate the 16-bit buffer word without overrange.")
+
+    traffic.switch(MODE_HR)
+    marked_shots(traffic, 8)
+    traffic.notes.append("Shots 9 to 16 (HR) have eight returns each and single overrange bits, with the codes "
+                         "unchanged, at the first, last or a middle sample of the odd or the even returns, "
+                         "with the last sample of a marked return in every lane.")
+    noisy_tops(traffic, 6)
+    traffic.notes.append("Shots 17 to 22 (HR) have noisy flat tops, on which a running peak in lane 0, 1 or 2 "
+                         "is followed by lower samples within split_delta and later by a higher one.")
     return traffic
+
+
+def marked_shots(traffic, count):
+    # An overrange bit changes no sample, so the returns stay where the model found them
+    rng = traffic.rng
+    ends = [0] * LANES
+    for shot in range(count):
+        channel = rng.randrange(31)
+        for _ in range(200):
+            returns = [(position, rng.uniform(400.0, 900.0)) for position in spread(rng, 8, 40.0, 1010.0, 100)]
+            samples, overrange = traffic.render(channel, SHOT_WORDS, rng.uniform(15.0, 60.0), 2.0, returns)
+            found = traffic.analyse(channel, samples, overrange).returns
+            if not any(overrange) and len(found) == 8:
+                break
+        else:
+            raise RuntimeError("no shot with eight returns for the overrange marks")
+        for index, entry in enumerate(found):
+            if index % 2 != shot % 2:
+                continue
+            place = (shot // 2 + index // 2) % 3
+            if place == 0 or ends[entry.end % LANES] < 2:
+                position = entry.end
+                ends[entry.end % LANES] += 1
+            elif place == 1:
+                position = entry.start
+            else:
+                position = rng.randint(entry.start, entry.end)
+            overrange[position] = 1
+        traffic.emit(channel, samples, overrange)
+    if min(ends) < 2:
+        raise RuntimeError(f"overrange marks at return ends by lane: {ends}")
+
+
+def superseded_peaks(filtered, detected, split_delta):
+    # Words where a return's running peak in lane j leads three lower lanes no deeper than
+    # split_delta, and a later sample of the same return passes it before any deeper dip
+    counts = [0] * (LANES - 1)
+    n = 0
+    while n < len(filtered):
+        if not detected[n]:
+            n += 1
+            continue
+        end = n
+        while end + 1 < len(filtered) and detected[end + 1]:
+            end += 1
+        peak = None
+        for m in range(n, end + 1):
+            value = filtered[m]
+            lane = m % LANES
+            if peak is not None and value <= peak:
+                continue
+            peak = value
+            if lane == LANES - 1 or m + LANES - 1 - lane > end:
+                continue
+            rest = filtered[m + 1:m + LANES - lane]
+            if not all(peak - split_delta <= other < peak for other in rest):
+                continue
+            for later in filtered[m + LANES - lane:end + 1]:
+                if later > peak:
+                    counts[lane] += 1
+                    break
+                if peak - later > split_delta:
+                    break
+        n = end + 1
+    return counts
+
+
+def noisy_tops(traffic, count):
+    rng = traffic.rng
+    totals = [0] * (LANES - 1)
+    for shot in range(count):
+        channel = rng.randrange(31)
+        flats = [(start, rng.randint(60, 140), rng.uniform(250.0, 700.0)) for start in (60, 300, 540, 780)]
+
+        def superseded(analysis, samples, overrange):
+            found = superseded_peaks(analysis.filtered, analysis.detected, traffic.settings[traffic.mode].split_delta)
+            return not any(overrange) and min(found) >= 2 and len(analysis.returns) <= 8
+
+        analysis = traffic.checked_shot(channel, SHOT_WORDS, 30.0, 5.0, flats=flats, check=superseded)
+        found = superseded_peaks(analysis.filtered, analysis.detected, traffic.settings[traffic.mode].split_delta)
+        totals = [total + value for total, value in zip(totals, found)]
+    if min(totals) < 12:
+        raise RuntimeError(f"superseded running peaks by lane: {totals}")
 
 
 CASES = [
@@ -558,8 +677,10 @@ def skip_note(result):
     for decision in result.decisions:
         kinds[decision] = kinds.get(decision, 0) + 1
     parts = ", ".join(f"{count} {name}" for name, count in sorted(kinds.items()))
-    return (f"Skip rule at a 50-cycle margin or at minimum spacing (the specification, section "
-            f"Shot timing and buffer pairs): {parts}.")
+    rule = "at a 50-cycle margin or at minimum spacing"
+    if any("as-built" in decision for decision in kinds):
+        rule = "at a 50-cycle margin, at minimum spacing or at the second pass's as-built release"
+    return f"Skip rule {rule} (the specification, section Shot timing and buffer pairs): {parts}."
 
 
 def write_case(name, seed, builder):

@@ -274,6 +274,25 @@ def test_uncertain_skip_is_refused():
         edp.run_case(identity_case(words, window_enable=1))
 
 
+@pytest.mark.parametrize("words, analysed", [(157, False), (158, True)])
+def test_as_built_release_decides_at_the_boundary(words, analysed):
+    # Eight windowed returns take cycles 13 to 164 of the next shot; that shot's first write is
+    # at cycle 10 of its first word, so the shot after a 158-word one is the first to find the
+    # pair free
+    samples = eight_returns()
+    samples[N - 4:] = [0] * 4
+    case_words = shot_words([0] * N) + shot_words(samples)
+    case_words += shot_words([0] * (4 * words))
+    case_words += shot_words([0] * N)
+    case = identity_case(case_words, window_enable=1)
+    with pytest.raises(edp.AmbiguousTiming):
+        edp.run_case(case)
+    case.as_built = True
+    result = edp.run_case(case)
+    assert [shot.analysed for shot in result.shots] == [True, True, True, analysed]
+    assert result.counters["SKIPPED_SHOTS"] == int(not analysed)
+
+
 def test_minimum_spacing_is_analysed():
     words = []
     for _ in range(4):

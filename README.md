@@ -31,8 +31,8 @@ the whole `signoff run` are open (see Open items).
 | Shortest core clock phase over 100 switches | 3.571 ns | 3.571 ns at `scan_clock_observe` (RTL) | bench `mode_switch` |
 | Setup, slow corner, hr, placed | WNS >= -0.36 ns (5%) | -0.04 ns | runs/placement_hr.rst, place-2 |
 | Utilization at floorplan | 56% | 56.01% | runs/placement_hr.rst, place-2 |
-| RTL coverage (lines, branches) | 90% | passed | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30, 14 of 20 | `signoff --only mutants` |
+| RTL coverage (lines, branches) | 90%, 90% | 99.4%, 98.3% | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff --only mutants` |
 
 Bench figures are from `signoff run --only lock,design,bench` on the commit
 that set TAPS to 8 and later commits; the gate-level runs, insertion, skew,
@@ -72,10 +72,11 @@ It ends with a line `checks: N passed, N failed`.
 
 ## Open items
 
-Items that `signoff` judges stand in `signoff/pending` with their figures.
+Items that `signoff` judges and misses will stand in `signoff/pending` with their figures; the checks run so far (lock, design, bench, coverage, mutants, and the early run) pass, so the file is empty and absent.
 
-- Two of the thirty mutants over all modules too many survive (24 caught,
-  26 needed); the survivors get better bench tests.
+- Four mutants survive over all modules and two in control logic; each is
+  explained as unreachable from the ports in the commit that added the last
+  tests, and none is answered by a change of the design.
 - No clock tree, hold repair, routing, GDS, parasitics, power or IR drop yet,
   so the full `signoff run` has not been made.
 - The own scripts for clock insertion and skew, and the scan shift

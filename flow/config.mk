@@ -67,9 +67,15 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Clock tree
-# Liberty limits every cell to a fanout of 8, the tree's leaves too.
+# Liberty limits every cell to a fanout of 8, the tree's leaves too. Clusters of 60 um keep the leaves short; a
+# fixed buffer distance on the trunks added seven levels (0.1 ns each) and broke the 2.7 ns insertion budget.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 60
+# The clock muxes go to the centroid of their sinks first; after the tree the constraints are read again and
+# repair runs on propagated clocks (post_cts.tcl), in place of the flow's repair on the old constraints.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_mux_place.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.05

@@ -7,7 +7,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/purcell_edp/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place check-placed check-placed-ci clean-flow
+.PHONY: synth floorplan place cts grt route finish check-placed check-placed-ci clean-flow
 
 synth:
 	$(ORFS) synth
@@ -17,6 +17,19 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+# Fill, final report and GDS
+finish:
+	$(ORFS) finish
 
 check-placed: place
 	$(PYTHON_EXE) flow/scripts/check_placed.py $(FLOW_RESULTS)/3_place.odb

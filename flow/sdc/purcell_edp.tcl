@@ -62,7 +62,12 @@ if {$edp_mode eq "shift"} {
   # Functional modes: scan_mode low selects the ADC clock mux and fab_clk at the tree roots.
   set_case_analysis 0 [get_ports scan_mode]
   # Functional modes: the SoC holds scan_enable low, so the flops' scan data inputs are not read.
-  set_case_analysis 0 [get_ports scan_enable]
+  # The flow's own file (edp_flow) leaves it free, so that repair sees the scan data paths.
+  if {[info exists edp_flow] && $edp_flow} {
+    unset_case_analysis [get_ports scan_enable]
+  } else {
+    set_case_analysis 0 [get_ports scan_enable]
+  }
 }
 if {$edp_mode eq "hr"} {
   # hr: the LR enable chain has settled low, so its clock gate holds adc_lr off the core tree.

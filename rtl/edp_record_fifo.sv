@@ -44,7 +44,7 @@ module edp_record_fifo
   logic [8:0]  write_gray;
   logic [8:0]  write_gray_fab;
   logic [8:0]  read_pointer;
-  logic [8:0]  read_pointer_next;
+  logic [8:0]  read_pointer_incremented;
   logic [8:0]  read_gray;
   logic [8:0]  read_gray_core;
   logic [8:0]  read_binary_core;
@@ -174,7 +174,8 @@ module edp_record_fifo
   assign load_output = macro_valid && output_free && !flush_acknowledge
                        && !(flush_request_fab && next_is_first);
   assign read_enable = !fifo_empty && (!macro_valid || load_output) && !flush_acknowledge;
-  assign read_pointer_next = read_pointer + {8'd0, read_enable};
+  // The increment does not wait for rec_ready, which arrives late in the fab_clk period
+  assign read_pointer_incremented = read_pointer + 9'd1;
 
   assign drain_done = flush_request_fab && !flush_acknowledge && next_is_first && output_free;
 
@@ -195,8 +196,10 @@ module edp_record_fifo
         macro_valid <= 1'b0;
         flush_acknowledge <= 1'b1;
       end else begin
-        read_pointer <= read_pointer_next;
-        read_gray <= binary_to_gray(read_pointer_next);
+        if (read_enable) begin
+          read_pointer <= read_pointer_incremented;
+          read_gray <= binary_to_gray(read_pointer_incremented);
+        end
         if (read_enable) begin
           macro_valid <= 1'b1;
         end else if (load_output) begin

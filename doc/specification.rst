@@ -586,6 +586,8 @@ TopMetal2 belongs to the SoC, and nothing of the block is drawn on it.
 
 The SoC is assumed to run horizontal TopMetal2 straps over the block, VDD and
 VSS alternating, each net at a pitch of 100 um.
+The VDD straps are assumed at y = 25 um + k x 100 um and the VSS straps at
+y = 75 um + k x 100 um, measured from the block's lower edge.
 The block is fed where those straps cross its TopMetal1 straps, and static
 IR drop is judged with sources at those crossings only.
 The limit is 3% per rail (36 mV at 1.2 V), the block's share of the SoC's

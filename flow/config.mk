@@ -73,7 +73,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 # The clock muxes go to the centroid of their sinks first; after the tree the constraints are read again and
 # repair runs on propagated clocks (post_cts.tcl), in place of the flow's repair on the old constraints.
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_mux_place.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

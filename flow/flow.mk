@@ -65,3 +65,18 @@ place-repair:
 	  openroad -no_init -threads 8 -exit flow/scripts/place_repair.tcl \
 	  > $(FLOW_WORK)/place_repair.log 2>&1
 	tail -n 12 $(FLOW_WORK)/place_repair.log
+
+# IR-drop feed points where the assumed SoC TopMetal2 straps cross the block's TopMetal1 straps
+.PHONY: power-sources
+power-sources:
+	$(PYTHON_EXE) flow/scripts/power_sources.py $(FLOW_RESULTS)/6_final.odb --output signoff/purcell_edp_power.toml
+
+# Scan shift simulation through every chain of the final netlist, and its runs on broken netlists
+.PHONY: scan-test
+scan-test:
+	$(MAKE) -C tests/scan -j3 all NETLIST=$(FLOW_RESULTS)/6_final.v
+
+# Whole sign-off run, every group and mode
+.PHONY: signoff
+signoff:
+	signoff run signoff/purcell_edp.toml -j 8 --out build/signoff/full

@@ -58,6 +58,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$edp_mode eq "shift"} {
   # Shift: scan_mode high puts scan_clk on both trees and bypasses the reset synchronizers.
   set_case_analysis 1 [get_ports scan_mode]
+  # Shift: the tester holds scan_enable high for the whole load and unload, so every flop takes its scan data input.
+  set_case_analysis 1 [get_ports scan_enable]
 } else {
   # Functional modes: scan_mode low selects the ADC clock mux and fab_clk at the tree roots.
   set_case_analysis 0 [get_ports scan_mode]
@@ -149,12 +151,20 @@ set_false_path -hold -from [get_ports rst_n]
 if {$edp_mode ne "shift"} {
   # FIFO write pointer, settings acknowledge, core access answer and status into the fabric side.
   set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core] -to [get_clocks fab_clk]
-  # FIFO write pointer, settings acknowledge, core access answer and status into the fabric side.
-  set_false_path -hold -from [get_clocks core] -to [get_clocks fab_clk]
   # FIFO read pointer, staged settings and core access requests into the core.
   set_max_delay 7.0 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core]
-  # FIFO read pointer, staged settings and core access requests into the core.
-  set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core]
+  if {[info exists edp_flow] && $edp_flow} {
+    # Flow only: in mode shift both trees run on scan_clk and these paths are timed for hold, so the flow keeps
+    # each crossing's wire at 0.5 ns or more, which covers the offset between the two trees.
+    set_min_delay 0.5 -ignore_clock_latency -from [get_clocks core] -to [get_clocks fab_clk]
+    # Flow only: the same hold floor on the crossings into the core, for mode shift.
+    set_min_delay 0.5 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core]
+  } else {
+    # FIFO write pointer, settings acknowledge, core access answer and status into the fabric side.
+    set_false_path -hold -from [get_clocks core] -to [get_clocks fab_clk]
+    # FIFO read pointer, staged settings and core access requests into the core.
+    set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core]
+  }
 }
 
 # Crossings into the clock mux enable chains

@@ -80,6 +80,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Repair
 export HOLD_SLACK_MARGIN = 0.05
 
+# Global routing
+# The flow's repair after global routing loads both corners at once, so the core clock's latency mixes them and hold
+# repair chases misses that do not exist; repair runs one corner a pass after the tree (cts-repair) and in the ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

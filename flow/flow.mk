@@ -80,3 +80,35 @@ scan-test:
 .PHONY: signoff
 signoff:
 	signoff run signoff/purcell_edp.toml -j 8 --out build/signoff/full
+include flow/clock.mk
+
+# Repair after the tree, one corner and one mode a pass: shift and hr hold, then setup in every mode, then shift hold again
+ORFS_VALUE = $$($(ORFS) --silent print-$(1) | sed 's/^$(1): //')
+CTS_REPAIR = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HOLD_SLACK_MARGIN=0.08 \
+             DONT_USE_CELLS="$(call ORFS_VALUE,DONT_USE_CELLS)" \
+             openroad -no_init -threads 8 -exit flow/scripts/cts_repair.tcl
+.PHONY: cts-repair
+cts-repair: $(FLOW_RESULTS)/4_2_cts_repaired.odb
+
+$(FLOW_RESULTS)/4_2_cts_repaired.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/cts_repair.tcl
+	mkdir -p $(FLOW_WORK)/logs
+	cp $< $(FLOW_RESULTS)/4_2_pass0.odb
+	set -e; pass=0; \
+	for step in "fast shift hold" "slow shift hold" "fast flow hold" "slow flow setup" "slow lr setup" "slow shift setup" "fast shift hold"; do \
+	  set -- $$step; next=$$((pass + 1)); \
+	  IN_DB=$(FLOW_RESULTS)/4_2_pass$$pass.odb OUT_DB=$(FLOW_RESULTS)/4_2_pass$$next.odb CORNER=$$1 REPAIR=$$3 \
+	  SDC=$(CURDIR)/flow/sdc/purcell_edp_$$2.sdc \
+	  LIB_FILES_CORNER="$$(if [ $$1 = slow ]; then echo $(call ORFS_VALUE,SLOW_LIB_FILES); else echo $(call ORFS_VALUE,FAST_LIB_FILES); fi)" \
+	  $(CTS_REPAIR) > $(FLOW_WORK)/logs/4_2_pass$$next.log 2>&1; \
+	  grep "^cts_repair\|^worst slack\|^tns" $(FLOW_WORK)/logs/4_2_pass$$next.log; \
+	  pass=$$next; \
+	done; \
+	cp $(FLOW_RESULTS)/4_2_pass$$pass.odb $@
+	cp $@ $(FLOW_RESULTS)/4_cts.odb
+
+# The whole layout: tree, repair passes, routing, fill and GDS
+.PHONY: layout
+layout:
+	$(MAKE) cts
+	$(MAKE) cts-repair
+	$(ORFS) finish

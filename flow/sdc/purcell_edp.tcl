@@ -8,9 +8,9 @@ set afe_inputs [get_ports {afe_sample[*] afe_overrange[*] afe_shot_start afe_cha
 set afe_outputs [get_ports afe_gain_step]
 set fabric_inputs [get_ports {rec_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set fabric_outputs [get_ports {rec_valid rec_data[*] rec_last reg_ack reg_rdata[*]}]
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+# Every chain starts on core flops; chains 6 and 7 end on fab_clk flops behind a lockup latch
+set core_scan_in [get_ports {scan_in[*]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set fabric_scan_in [get_ports {scan_in[6] scan_in[7]}]
 set fabric_scan_out [get_ports {scan_out[6] scan_out[7]}]
 set shift_inputs [get_ports {afe_sample[*] afe_overrange[*] afe_shot_start afe_channel[*] rec_ready reg_req reg_write reg_addr[*] reg_wdata[*] scan_mode scan_enable scan_in[*]}]
 set shift_outputs [get_ports {afe_gain_step rec_valid rec_data[*] rec_last reg_ack reg_rdata[*] scan_out[*]}]
@@ -125,8 +125,6 @@ if {$edp_mode eq "hr"} {
   set_output_delay -clock adc_lr -min 0.0 $core_scan_out
 }
 if {$edp_mode ne "shift"} {
-  set_input_delay -clock fab_clk -max 5.333 $fabric_scan_in
-  set_input_delay -clock fab_clk -min 0.0 $fabric_scan_in
   set_output_delay -clock fab_clk -max 5.333 $fabric_scan_out
   set_output_delay -clock fab_clk -min 0.0 $fabric_scan_out
 }

@@ -20,6 +20,3 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks scan_clk]
 }
 
-# Chains 6 and 7 start on core flops
-# Their scan inputs are budgeted on fab_clk, but in mode shift the first flops hold against scan_clk at the pin.
-set_input_delay -clock adc_hr -min 0.0 -add_delay [get_ports {scan_in[6] scan_in[7]}]

@@ -1394,6 +1394,7 @@ module purcell_edp_tb;
   task automatic run_resets();
     int target;
     int windowed;
+    int closing_start;
     int latency;
     logic [31:0] read_data;
     run_plain();
@@ -1409,6 +1410,23 @@ module purcell_edp_tb;
     wait_for_index($urandom_range(stimulus_count * 3 / 4, stimulus_count / 4));
     core_reset_cycle();
     clean_rerun("core-only reset in mid-traffic");
+
+    // Core-only resets swept word by word over the second pass's work on a shot with two
+    // returns, so the stop meets a return before its record is committed and while its window is sent
+    closing_start = 0;
+    for (int shot = 0; shot + 1 < shot_start_index.size() && closing_start == 0; shot++) begin
+      if (shot_list[shot + 1][14:11] == 4'd2) closing_start = shot_start_index[shot + 1];
+    end
+    if (closing_start == 0) error("the resets case has no shot with two returns before another shot");
+    else begin
+      for (int offset = 0; offset < 56; offset++) begin
+        start_stream(STREAM_COMPARE);
+        start_traffic();
+        wait_for_index(closing_start + offset);
+        core_reset_cycle();
+      end
+      clean_rerun("core-only resets during the second pass");
+    end
 
     // Each beat of a record with a raw window, rec_ready held low
     windowed = 0;

@@ -328,7 +328,22 @@ def short_traffic(seed, mode, window_enable):
 
 
 def template_race(seed):
-    return short_traffic(seed, MODE_HR, 0)
+    traffic = short_traffic(seed, MODE_HR, 0)
+
+    # Negative LR thresholds, so every sample of a silent shot is detected
+    traffic.settings[MODE_LR] = standard_settings(cfar_offset=-1, start_threshold=-1)
+    traffic.switch(MODE_LR)
+    traffic.idle(16)
+
+    def one_whole_return(analysis, samples, overrange):
+        entries = analysis.returns
+        return len(entries) == 1 and entries[0].start == 0 and entries[0].end == LANES * SHOT_WORDS - 1
+
+    traffic.checked_shot(11, SHOT_WORDS, 0.0, 0.0, check=one_whole_return)
+    traffic.idle(64)
+    traffic.notes.append("The last shot (LR) is silent under negative LR thresholds: one return spans "
+                         "all 1,024 samples, so its width is held at 1,023 and its peak is sample 0.")
+    return traffic
 
 
 def reset_lr(seed):

@@ -62,9 +62,10 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.70
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/macro_ties.tcl
 
 # Clock tree
 # Liberty limits every cell to a fanout of 8, the tree's leaves too. Clusters of 60 um keep the leaves short; a
@@ -84,6 +85,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # The flow's repair after global routing loads both corners at once, so the core clock's latency mixes them and hold
 # repair chases misses that do not exist; repair runs one corner a pass after the tree (cts-repair) and in the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Overflow left where nets still cross the north inner row goes to the detailed router rather than stopping
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -188,6 +188,25 @@ def main():
                 f" [expr {{[$box yMax] + {round(halo['north'] * dbu)}}}]\n"
             )
 
+    # Dead ends behind the inner rows
+    # Cells between an inner and an outer row, or in the pocket beside the outer row, reach the core band only
+    # around the inner row, since no signal crosses a macro; global routing overflowed over the rows with them.
+    # Soft blockages keep the placer out and still admit repair buffers.
+    north = [p for p in placements if p["row"] == "north_inner"]
+    south = [p for p in placements if p["row"] == "south_inner"]
+    dead_ends = [
+        (x0, max(p["y"] + p["height"] + p["halo"]["north"] for p in north),
+         max(p["x"] + p["width"] + p["halo"]["east"] for p in north), y1),
+        (min(p["x"] - p["halo"]["west"] for p in south), y0,
+         x1, min(p["y"] - p["halo"]["south"] for p in south)),
+    ]
+    with open(os.path.join(output, "channels.tcl"), "w") as tcl:
+        for left, bottom, right, top in dead_ends:
+            tcl.write(
+                "[odb::dbBlockage_create [ord::get_db_block]"
+                f" {round(left * dbu)} {round(bottom * dbu)} {round(right * dbu)} {round(top * dbu)}] setSoft\n"
+            )
+
     with open(os.path.join(output, "pins.tcl"), "w") as tcl:
         for edge, names, low, high in regions:
             if names:
@@ -202,6 +221,7 @@ def main():
         "core": [x0, y0, x1, y1],
         "die": list(die),
         "band_um": [round(band[0], 2), round(band[1], 2)],
+        "dead_ends": [[round(v, 2) for v in box] for box in dead_ends],
         "macros": placements,
         "sides": {side: sorted(names) for side, names in sides.items()},
     }

@@ -473,8 +473,13 @@ The insertion budget from the ADC pin to a core sink is 2.7 ns at the slow
 corner: 0.5 ns on the trunk to the mux, 0.7 ns through the clock gate, the OR
 and the scan mux, 1.3 ns in the tree below the mux, and 0.2 ns of margin.
 Skew must stay within 0.6 ns.
-The tree uses clusters of at most eight sinks, because Liberty limits every
-IHP cell to a fanout of eight.
+The tree uses clusters of at most eight sinks within 60 um, because Liberty
+limits every IHP cell to a fanout of eight; the trunks get no buffers at a
+fixed distance, which would add levels.
+The ADC-domain flops (the enable chains and their reset synchronizers) sit
+with the clock gates at the mux, so the trunk from the west pins does not
+branch.
+``scan_clk`` has its own buffered trunk from the south pin to both scan muxes.
 
 AFE inputs and ``afe_gain_step`` are timed against the clock edge at the pin,
 since the AFE specifies them there.
@@ -575,6 +580,15 @@ CFAR beside the AFE pins; the shot-buffer write path and the second pass in
 the middle, between the pin edges of both buffer pairs; the record builder,
 the FIFO write side, the register port and the synchronizers at the east.
 
+No net can cross a macro row, and the global router takes no detour of several
+hundred microns round one, so the placement keeps every net on one side.
+Soft placement blockages cover the dead ends behind both inner rows: the north
+channel and the pocket west of the record FIFO, and the south channel with the
+space under the south inner row's east end.
+After global placement, each tie cell of a macro pin is moved next to its pin,
+and the cells on the record FIFO's pins are moved east of the north inner row,
+where the FIFO's pin nets run along the channel and turn south at its opening.
+
 Power grid
 ==========
 
@@ -607,6 +621,14 @@ ahead of a lockup latch, so that each chain ends on its own tree.
 No chain ends on a synchronizer's first stage.
 In ``scan_mode`` every flop is clocked by ``scan_clk`` through the scan
 muxes, and the reset synchronizers pass ``rst_n`` through.
+Every chain starts on core flops, so in the functional modes every
+``scan_in`` is budgeted on the core clock.
+Mode ``shift`` is the load and unload of the chains: the tester holds
+``scan_mode`` and ``scan_enable`` high throughout it.
+Every input's hold is timed against ``scan_clk`` at the pin in that mode, so
+the AFE, fabric and scan inputs carry hold delay for the insertion of the
+tree, and the crossings between the core and ``fab_clk`` trees carry at least
+0.5 ns.
 The observation gate's test enable is ``scan_enable``.
 The ADC clock gates have their test enable tied low, because in scan mode the
 core clock bypasses them, and a test enable raised in functional mode would

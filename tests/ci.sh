@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: model, cases, unit benches, sign-off's function checks,
-# the flow through global placement with the early sign-off and the
-# floorplan check. Prints one line per check and a closing count.
+# the flow through placement with the early sign-off and the floorplan
+# check, the clock tree with the clock, utilization and scan checks.
+# Prints one line per check and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -68,6 +69,15 @@ check signoff_early run_signoff early.log run signoff/purcell_edp.toml \
   --early "$PLACED" --out "$OUT/signoff_early"
 check floorplan python3 flow/scripts/check_placed.py "$PLACED"
 check floorplan_rejects_flipped_macro python3 flow/tests/check_placed_flipped.py "$PLACED"
+
+# Clock tree and its repair passes, then the clock, utilization and scan checks
+CTS_DB=build/flow/results/ihp-sg13g2/purcell_edp/base/4_cts.odb
+check flow_cts make cts cts-repair NUM_CORES="$CORES"
+check clock_report make clock-report CLOCK_DB="$PWD/$CTS_DB"
+check clock_report_rejects_late_flop make clock-report-test CLOCK_TEST_DB="$PWD/$CTS_DB"
+check utilization make utilization FINAL_DB="$PWD/$CTS_DB"
+check utilization_rejects_full_core make utilization-test FINAL_DB="$PWD/$CTS_DB"
+check scan_shift make -C tests/scan -j3 all
 
 # Four-state simulation: no control output unknown after reset
 check fourstate make -C tests/fourstate run bad

@@ -15,28 +15,31 @@ The design is described in `doc/specification.rst`, its ports and registers in
 
 ![Placed layout](runs/placed_hr.png)
 
-**Status: not signed off.** The layout has been taken through placement,
-scan stitching and the early sign-off only. The clock tree, routing, GDS and
-the whole `signoff run` are open (see Open items).
+**Status: not signed off.** The layout has been taken through scan
+stitching, the clock tree and its repair passes, and global routing; detailed
+routing, GDS and the whole `signoff run` are open (see Open items).
 
 ## Results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells (buffers and ties aside) | about 31,000 | 38,977 at synthesis, 38,422 placed (8 taps) | runs/first_synthesis.rst, runs/placement_hr.rst |
-| Cells placed, all | 62,000 ceiling | 45,065 | runs/placement_hr.rst |
+| Logic cells (buffers and ties aside) | about 31,000 | 38,539 at synthesis (8 taps) | synthesis of commit 4920af2, runs/first_synthesis.rst |
+| Cells placed, all | 62,000 ceiling | 44,714 placed, 48,032 after the tree and repair | runs/global_route.rst, grt-3 |
 | Throughput, HR | 560 MS/s | 560.004 MS/s | bench `hr_workload` under `signoff --only bench` |
 | Throughput, LR | 400 MS/s | 400.0 MS/s | bench `lr_workload` |
 | Gain-step latency | 8 core cycles | 2 cycles | bench `gain_step` |
 | Shortest core clock phase over 100 switches | 3.571 ns | 3.571 ns at `scan_clock_observe` (RTL) | bench `mode_switch` |
-| Setup, slow corner, hr, placed | WNS >= -0.36 ns (5%) | -0.04 ns | runs/placement_hr.rst, place-2 |
-| Utilization at floorplan | 56% | 56.01% | runs/placement_hr.rst, place-2 |
-| RTL coverage (lines, branches) | 90%, 90% | 99.4%, 98.3% | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff --only mutants` |
+| Core tree insertion, slow corner, hr and lr | 2.7 ns | 2.64 ns (placement parasitics) | runs/clock_tree.rst, cts-2 |
+| Core tree skew | 0.6 ns | 0.28 ns (placement parasitics) | runs/clock_tree.rst, cts-2 |
+| fab_clk insertion and skew | 2.7 ns, 0.6 ns | 2.07 ns, 0.28 ns (placement parasitics) | runs/clock_tree.rst, cts-2 |
+| Setup and hold after the tree, hr, lr, shift, slow and fast | no miss | none (placement parasitics, worst hold slack 0.08 ns) | runs/clock_tree.rst, repair passes |
+| Global routing overflow | 0 | 32 after 10 iterations | runs/global_route.rst |
+| Utilization at floorplan | 56% | 56.01% | `make utilization` |
+| RTL coverage (lines, branches) | 90%, 90% | 99.84%, 99.44% (100% with one exclusion) | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 25 or 26 of 30 on identical sources, 17 of 20 | `signoff --only mutants`, see Open items |
 
-Bench figures are from `signoff run --only lock,design,bench` on the commit
-that set TAPS to 8 and later commits; the gate-level runs, insertion, skew,
-hold and IR drop have not been run.
+Bench figures are from `signoff run --only lock,design,bench`; the
+gate-level runs, routed timing, power and IR drop have not been run.
 
 ## Repository
 
@@ -66,22 +69,33 @@ make ci
 
 This runs the model tests, checks that the committed cases equal a fresh run
 of the generator, runs the unit benches, runs `signoff run --only
-lock,design,bench,mutants`, runs the flow through global placement with
-`signoff run --early` on the placed database, and runs the floorplan check.
+lock,design,bench,mutants`, runs the flow through placement with `signoff run
+--early` on the placed database and the floorplan check, builds the clock tree
+with its repair passes and runs the clock insertion and skew report, the
+utilization report and the scan shift simulation of all eight chains, each
+with its test on a spoiled input, and the four-state simulation.
 It ends with a line `checks: N passed, N failed`.
+
+The whole layout is `make layout` (clock tree, repair passes, routing, fill
+and GDS), and `make signoff` runs every sign-off group.
 
 ## Open items
 
-Items that `signoff` judges and misses will stand in `signoff/pending` with their figures; the checks run so far (lock, design, bench, coverage, mutants, and the early run) pass, so the file is empty and absent.
+Items that `signoff` judges and misses stand in `signoff/pending`, one row
+each.
 
-- Four mutants survive over all modules and two in control logic; each is
-  explained as unreachable from the ports in the commit that added the last
-  tests, and none is answered by a change of the design.
-- No clock tree, hold repair, routing, GDS, parasitics, power or IR drop yet,
-  so the full `signoff run` has not been made.
-- The own scripts for clock insertion and skew, and the scan shift
-  simulation through every chain, are not written yet.
-- The return tracker's in-cycle chain and the list write path depend on
-  repair at placement (runs/placement_hr.rst, place-1); with the current RTL
-  the placed design meets the target without it.
-- The scan-mode paths have had no hold repair: the flow closes mode hr.
+- `mutants:all` is a `tool:` row: identical sources give 25 or 26 of 30,
+  because the equivalence proof of one mutant (the matched filter's
+  `stage_number` without a reset) stops at eight timeframes in some runs. The
+  argument that it is equivalent at the ports is in the row; no own check
+  stands in for the proof yet.
+- Detailed routing, GDS, extracted timing, power, IR drop, DRC and LVS, and
+  the whole `signoff run`, have not been completed.
+- Global routing leaves overflow on nets that cross the north inner macro
+  row (runs/global_route.rst); a fence for the record FIFO's logic at the
+  channel opening made global placement diverge.
+- The clock figures are from placement parasitics; the script reads a SPEF
+  for the routed design.
+- The four surviving mutants of the last session (a peak-index bit, the CFAR's
+  `c_index` reset, the LR reset synchronizer's bypass, a RAM read enable) and
+  two in control logic remain explained as unreachable from the ports.

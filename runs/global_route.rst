@@ -53,9 +53,19 @@ Nets with pins on both sides of the north inner row fell from 380 to 31.
    Metal5          366738        146063           39.83%             2 /  0 / 53
    Total                                                                        613
 
-The remaining overflow is on about 40 nets over the north inner row (record
-builder data into the FIFO and two ``fab_clk`` tree nets) and over the south inner
-row. The layout run was started from this placement with ``-allow_congestion``,
-so that the detailed router takes the remainder; a floorplan whose outer rows'
-logic has a fence at the channel opening is the next step (a first fence made
-global placement diverge, ``GPL-0305``).
+The remaining overflow after three iterations is on about 40 nets over the north
+inner row (record builder data into the FIFO and two ``fab_clk`` tree nets) and
+over the south inner row. In the flow, with more congestion iterations, the
+global router found detours for them:
+
+.. code-block:: text
+
+   iterations   Metal2   Metal3   Metal4   Metal5   total overflow
+   10           0        1        16       15       32
+   40           0        0        0        0        0
+
+   [INFO GRT-0018] Total wirelength: 4315305 um
+
+A fence that keeps the record FIFO's logic at the channel opening during global
+placement was tried first and made global placement diverge (``GPL-0305``), so the
+pin cells are moved by script instead.

@@ -33,7 +33,7 @@ routing, GDS and the whole `signoff run` are open (see Open items).
 | Core tree skew | 0.6 ns | 0.28 ns (placement parasitics) | runs/clock_tree.rst, cts-2 |
 | fab_clk insertion and skew | 2.7 ns, 0.6 ns | 2.07 ns, 0.28 ns (placement parasitics) | runs/clock_tree.rst, cts-2 |
 | Setup and hold after the tree, hr, lr, shift, slow and fast | no miss | none (placement parasitics, worst hold slack 0.08 ns) | runs/clock_tree.rst, repair passes |
-| Global routing overflow | 0 | 32 after 10 iterations | runs/global_route.rst |
+| Global routing overflow | 0 | 0 after 40 iterations | runs/global_route.rst, grt-3 |
 | Utilization at floorplan | 56% | 56.01% | `make utilization` |
 | RTL coverage (lines, branches) | 90%, 90% | 99.84%, 99.44% (100% with one exclusion) | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 25 or 26 of 30 on identical sources, 17 of 20 | `signoff --only mutants`, see Open items |
@@ -91,9 +91,10 @@ each.
   stands in for the proof yet.
 - Detailed routing, GDS, extracted timing, power, IR drop, DRC and LVS, and
   the whole `signoff run`, have not been completed.
-- Global routing leaves overflow on nets that cross the north inner macro
-  row (runs/global_route.rst); a fence for the record FIFO's logic at the
-  channel opening made global placement diverge.
+- Global routing needs 40 congestion iterations to find detours for about
+  40 nets round the north inner macro row (runs/global_route.rst); a fence for
+  the record FIFO's logic at the channel opening made global placement
+  diverge, so the pin cells are moved by script.
 - The clock figures are from placement parasitics; the script reads a SPEF
   for the routed design.
 - The four surviving mutants of the last session (a peak-index bit, the CFAR's

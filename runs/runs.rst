@@ -59,3 +59,48 @@ Run table
      -
      - 1,258,911 with macros, 62.7%
      - placement_hr.rst
+   * - cts-1
+     - clock tree (100 um buffer distance)
+     - core insertion 3.35, skew 0.32 (target 2.7, 0.6)
+     -
+     - -2.27 with both corners loaded, none one corner at a time
+     -
+     -
+     -
+     - clock_tree.rst
+   * - cts-2
+     - clock tree (60 um clusters) and seven repair passes
+     - no miss in hr, lr, shift at slow and fast; insertion 2.64, skew 0.28
+     - 0
+     - +0.08
+     -
+     -
+     - 48,032 cells, 756,853 um2 of cells
+     - clock_tree.rst
+   * - grt-1
+     - trial global route, first floorplan
+     -
+     -
+     -
+     - 7,810
+     -
+     -
+     - global_route.rst
+   * - grt-2
+     - trial global route, dead ends blocked
+     -
+     -
+     -
+     - 3,909 on Metal4
+     -
+     -
+     - global_route.rst
+   * - grt-3
+     - global route, pin cells placed by script
+     -
+     -
+     -
+     - 613 (3 iterations), 32 (10), 0 (40)
+     -
+     -
+     - global_route.rst

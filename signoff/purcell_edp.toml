@@ -2,10 +2,13 @@ include = ["signoff/purcell_edp.limits.toml", "signoff/purcell_edp_power.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/purcell_edp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/purcell_edp/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/purcell_edp/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/purcell_edp/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/purcell_edp/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/purcell_edp/$variant/6_final.gds"
 
 # Modes
 [[mode]]

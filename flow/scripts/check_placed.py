@@ -282,11 +282,13 @@ def main():
 
     # Chains, traced from scan_in through each flop's scan input and each lockup latch
     def through_buffers(net):
-        """Nets reached from net through buffers, which port buffering and repair insert."""
+        """Nets reached from net through buffers, which port buffering and repair insert, and the scan-out gates."""
         nets = [net]
         for reached in nets:
             for iterm in reached.getITerms():
-                if iterm.getMTerm().getName() == "A" and iterm.getInst().getMaster().getName().startswith("sg13g2_buf"):
+                inst = iterm.getInst()
+                gate = inst.getName().startswith("scan_out_gate_")
+                if iterm.getMTerm().getName() == "A" and (inst.getMaster().getName().startswith("sg13g2_buf") or gate):
                     output = iterm.getInst().findITerm("X").getNet()
                     if output is not None and output not in nets:
                         nets.append(output)

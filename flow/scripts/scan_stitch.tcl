@@ -94,7 +94,16 @@ foreach core_part $eastern_parts fabric_part $fabric_parts {
 # Stitching
 set tie_high [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
-set buffer_master [$db findMaster sg13g2_buf_2]
+set gate_master [$db findMaster sg13g2_and2_2]
+
+# scan_mode after its port buffer, if it has one
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+foreach iterm [$scan_mode_net getITerms] {
+  if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+    set scan_mode_net [[[$iterm getInst] findITerm X] getNet]
+    break
+  }
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set chain 0
 foreach entry $chains {
@@ -130,7 +139,8 @@ foreach entry $chains {
     }
   }
 
-  # Chain output: the port's tie is replaced by a buffer from the last flop
+  # Chain output: the port's tie is replaced by a gate from the last flop, so that scan_out stays low with
+  # scan_mode low, as the interface specifies
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     set driver [$iterm getInst]
@@ -138,9 +148,10 @@ foreach entry $chains {
       odb::dbInst_destroy $driver
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $port_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm X] connect $port_net
 
   puts $report "chain $chain [expr {[llength $first_part] + [llength $second_part]}] flops: [join $members { }]"
   incr chain

@@ -167,7 +167,7 @@ class Netlist:
         return nets[0] if len(nets) == 1 else None
 
 
-# Next chain elements on a net, through buffers and assigns
+# Next chain elements on a net, through buffers, assigns and the scan-out gates
 def successors(netlist, net):
     found = []
     pending = [net]
@@ -183,7 +183,7 @@ def successors(netlist, net):
         for instance, pin in netlist.loads.get(current, []):
             if instance is None:
                 pending.append(pin)
-            elif BUFFER.match(instance.cell) and pin == "A":
+            elif (BUFFER.match(instance.cell) or instance.name.startswith("scan_out_gate_")) and pin == "A":
                 output = netlist.net(instance, "X")
                 if output:
                     pending.append(output)

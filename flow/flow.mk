@@ -112,3 +112,8 @@ layout:
 	$(MAKE) cts
 	$(MAKE) cts-repair
 	$(ORFS) finish
+
+# Layout picture for the README
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def runs/layout.png

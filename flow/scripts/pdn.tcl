@@ -19,7 +19,7 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 # They run between two rails, 14 rows apart, so that the rails' stacked vias up to TopMetal1 pass beside them.
 # In the rails' grid pdngen counts every rail that meets no Metal5 strap as unconnected, so they have a grid of their own.
 define_pdn_grid -name core_metal5 -voltage_domains CORE
-add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -pitch 52.92 -offset 12.23
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -pitch 52.92 -offset 13.23
 add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 
 # SRAM grid

@@ -13,7 +13,7 @@ chains.
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![Placed layout](runs/placed_hr.png)
+![Routed layout, route-1](runs/layout.png)
 
 **Status: not signed off.** The layout has been taken through scan
 stitching, the clock tree and its repair passes, and global routing; detailed

@@ -15,15 +15,17 @@ The design is described in `doc/specification.rst`, its ports and registers in
 
 ![Routed layout, route-1](runs/layout.png)
 
-**Status: not signed off.** The layout has been taken through scan
-stitching, the clock tree and its repair passes, and global routing; detailed
-routing, GDS and the whole `signoff run` are open (see Open items).
+**Status: not signed off.** One layout of the full design (route-1) has been
+taken through routing and GDS and through `signoff run` in every mode and
+group; its misses stand in `signoff/pending`, and the fixes that they called
+for are committed but have not yet been through a second routed run (see Open
+items).
 
 ## Results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells (buffers and ties aside) | about 31,000 | 38,539 at synthesis (8 taps) | synthesis of commit 4920af2, runs/first_synthesis.rst |
+| Logic cells (buffers and ties aside) | about 31,000 | 38,532 at synthesis (8 taps) | `signoff` size check, route-1 |
 | Cells placed, all | 62,000 ceiling | 44,714 placed, 48,032 after the tree and repair | runs/global_route.rst, grt-3 |
 | Throughput, HR | 560 MS/s | 560.004 MS/s | bench `hr_workload` under `signoff --only bench` |
 | Throughput, LR | 400 MS/s | 400.0 MS/s | bench `lr_workload` |
@@ -35,11 +37,24 @@ routing, GDS and the whole `signoff run` are open (see Open items).
 | Setup and hold after the tree, hr, lr, shift, slow and fast | no miss | none (placement parasitics, worst hold slack 0.08 ns) | runs/clock_tree.rst, repair passes |
 | Global routing overflow | 0 | 0 after 40 iterations | runs/global_route.rst, grt-3 |
 | Utilization at floorplan | 56% | 56.01% | `make utilization` |
+| Routed layout (route-1): router and DRC violations | 0, 0 | 0, 0 | runs/routing.rst, route-1 |
+| Routed layout (route-1): setup, slow corner, hr | no miss | -4.375 ns (slew on detoured FIFO nets) | runs/routing.rst, route-1 |
+| Routed layout (route-1): hold, fast corner | no miss | -0.391 ns, 72 endpoints | runs/routing.rst, route-1 |
+| Routed layout (route-1): utilization, cells | about 70% | 66.1%, 48,169 placed cells | runs/routing.rst, route-1 |
+| Equivalence, crossings, antennas, grid, DRC, coverage | pass | pass | runs/routing.rst, route-1 |
 | RTL coverage (lines, branches) | 90%, 90% | 99.84%, 99.44% (100% with one exclusion) | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 25 or 26 of 30 on identical sources, 17 of 20 | `signoff --only mutants`, see Open items |
 
-Bench figures are from `signoff run --only lock,design,bench`; the
-gate-level runs, routed timing, power and IR drop have not been run.
+Bench figures are from `signoff run --only lock,design,bench`. The
+gate-level runs, power and IR drop of route-1 failed on `scan_out` (see Open
+items), so the mode-switch clock phase has been measured on the RTL only.
+
+## RTL freeze
+
+The RTL is frozen at commit 4920af2 (the last change to `rtl/`), with
+TAPS = 8 and 38,532 logic cells (48,697 cells at synthesis, 48,169 placed and
+routed in route-1). A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
 
 ## Repository
 
@@ -81,22 +96,30 @@ and GDS), and `make signoff` runs every sign-off group.
 
 ## Open items
 
-Items that `signoff` judges and misses stand in `signoff/pending`, one row
-each.
+Items that `signoff` judged and missed in route-1 stand in `signoff/pending`,
+one row each, with the figure.
 
+- Fixed in the scripts, not yet through a routed run: the VDD/VSS short of
+  the Metal5 straps (routing and LVS), `scan_out` toggling with `scan_mode`
+  low (gate-level runs, power and IR drop), the slew and capacitance misses on
+  the record FIFO's detoured nets (repair_design on global-route parasitics),
+  and the scan ports' budgets in hr and lr (the project entry now says
+  against the pin; the early run judges it).
+- Not fixed: hold misses after routing on `fab_clk` scan data paths (-0.39 ns
+  at the fast corner), the `fab_clk` port-register skew (0.66 ns against
+  0.5), one clock pin slew at typical (189 ps against 150), and recovery on
+  the FIFO's reset; a post-route repair stage is still to be written.
+- The second routed run (the current scripts) stalled in global routing,
+  which kept taking non-default rules off clock nets to clear about 70
+  congested cells; 40 congestion iterations cleared route-1.
 - `mutants:all` is a `tool:` row: identical sources give 25 or 26 of 30,
   because the equivalence proof of one mutant (the matched filter's
   `stage_number` without a reset) stops at eight timeframes in some runs. The
   argument that it is equivalent at the ports is in the row; no own check
   stands in for the proof yet.
-- Detailed routing, GDS, extracted timing, power, IR drop, DRC and LVS, and
-  the whole `signoff run`, have not been completed.
-- Global routing needs 40 congestion iterations to find detours for about
-  40 nets round the north inner macro row (runs/global_route.rst); a fence for
-  the record FIFO's logic at the channel opening made global placement
-  diverge, so the pin cells are moved by script.
-- The clock figures are from placement parasitics; the script reads a SPEF
-  for the routed design.
+- The clock insertion and skew figures are from placement parasitics; the
+  script reads a SPEF for the routed design and has not been run on one.
+- `record`: no `runs/signoff.csv` row yet.
 - The four surviving mutants of the last session (a peak-index bit, the CFAR's
   `c_index` reset, the LR reset synchronizer's bypass, a RAM read enable) and
   two in control logic remain explained as unreachable from the ports.

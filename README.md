@@ -34,6 +34,9 @@ items).
 | Core tree insertion, slow corner, hr and lr | 2.7 ns | 2.64 ns (placement parasitics) | runs/clock_tree.rst, cts-2 |
 | Core tree skew | 0.6 ns | 0.28 ns (placement parasitics) | runs/clock_tree.rst, cts-2 |
 | fab_clk insertion and skew | 2.7 ns, 0.6 ns | 2.07 ns, 0.28 ns (placement parasitics) | runs/clock_tree.rst, cts-2 |
+| Core tree insertion and skew, routed, slow corner | 2.7 ns, 0.6 ns | 2.37 ns, 0.36 ns | `make clock-report` on route-1 with the flow's SPEF |
+| fab_clk insertion and skew, routed, slow corner | 2.7 ns, 0.6 ns | 2.72 ns, 0.98 ns (miss) | `make clock-report` on route-1 with the flow's SPEF |
+| Utilization final | about 70% (ceiling 80%) | 66.15% | `make utilization` on route-1 |
 | Setup and hold after the tree, hr, lr, shift, slow and fast | no miss | none (placement parasitics, worst hold slack 0.08 ns) | runs/clock_tree.rst, repair passes |
 | Global routing overflow | 0 | 0 after 40 iterations | runs/global_route.rst, grt-3 |
 | Utilization at floorplan | 56% | 56.01% | `make utilization` |
@@ -106,8 +109,8 @@ one row each, with the figure.
   and the scan ports' budgets in hr and lr (the project entry now says
   against the pin; the early run judges it).
 - Not fixed: hold misses after routing on `fab_clk` scan data paths (-0.39 ns
-  at the fast corner), the `fab_clk` port-register skew (0.66 ns against
-  0.5), one clock pin slew at typical (189 ps against 150), and recovery on
+  at the fast corner), the `fab_clk` tree (0.98 ns of skew and 2.72 ns of
+  insertion at the slow corner, port-register skew 0.66 ns against 0.5), one clock pin slew at typical (189 ps against 150), and recovery on
   the FIFO's reset; a post-route repair stage is still to be written.
 - The second routed run (the current scripts) stalled in global routing,
   which kept taking non-default rules off clock nets to clear about 70
@@ -117,8 +120,8 @@ one row each, with the figure.
   `stage_number` without a reset) stops at eight timeframes in some runs. The
   argument that it is equivalent at the ports is in the row; no own check
   stands in for the proof yet.
-- The clock insertion and skew figures are from placement parasitics; the
-  script reads a SPEF for the routed design and has not been run on one.
+- The routed clock figures use the one SPEF that the flow writes for every
+  corner; sign-off's own extraction per corner has not been fed to the script.
 - `record`: no `runs/signoff.csv` row yet.
 - The four surviving mutants of the last session (a peak-index bit, the CFAR's
   `c_index` reset, the LR reset synchronizer's bypass, a RAM read enable) and

@@ -87,7 +87,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SKIP_INCREMENTAL_REPAIR = 1
 # Overflow left where nets still cross the north inner row goes to the detailed router rather than stopping
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 

@@ -59,3 +59,25 @@ Causes and fixes, each in the next run:
   against the pin.
 * Not addressed yet: the hold misses on fab_clk scan paths after routing (72
   endpoints at the fast corner) and the fab_clk port-register skew of 0.66 ns.
+
+Own scripts on route-1
+======================
+
+* ``make clock-report`` with the flow's SPEF (one extraction for every corner):
+  core tree 2.016 to 2.372 ns at the slow corner (skew 0.356 ns), pass;
+  ``fab_clk`` 1.743 to 2.722 ns (skew 0.979 ns), over both limits at the slow
+  corner and over the skew limit at typical and fast. The earliest and latest
+  ``fab_clk`` sinks are register-port flops within 50 um of each other; the late
+  branch passes ``clkbuf_3_5__f_fab_clk_root_regs`` at 0.771 ns, a long wire.
+* ``make utilization``: 56.01% at the floorplan, 66.15% final.
+* ``make -C tests/scan all NETLIST=.../6_final.v``: ``SCAN PASS: chain lengths
+  662 662 662 662 662 657 662 662``, and the three broken netlists fail.
+
+route-2: the current scripts
+============================
+
+With the grid fix, the scan-out gates and repair on global-route parasitics,
+global routing ended with an overflow of 54 (Metal3 11, Metal5 43) after 40
+congestion iterations and eight clock nets stripped of their non-default rule,
+and the flow's incremental route after power recovery stopped on it
+(``GRT-0116``). The congestion iterations are raised to 100 for the next run.

@@ -104,3 +104,21 @@ Run table
      -
      -
      - global_route.rst
+   * - route-1
+     - GDS and a whole sign-off run (commit 2f14ed9)
+     - -4.375 (hr slow)
+     - see routing.rst
+     - -0.391 (fast)
+     - 0
+     - 0 (router and DRC)
+     - 757,599 um2 of cells, 66.1%
+     - routing.rst
+   * - route-2
+     - global routing only (current scripts), stopped with overflow 54 after 40 iterations
+     -
+     -
+     -
+     - 54
+     -
+     -
+     - routing.rst

@@ -37,6 +37,7 @@ items).
 | Core tree insertion and skew, routed, slow corner | 2.7 ns, 0.6 ns | 2.37 ns, 0.36 ns | `make clock-report` on route-1 with the flow's SPEF |
 | fab_clk insertion and skew, routed, slow corner | 2.7 ns, 0.6 ns | 2.72 ns, 0.98 ns (miss) | `make clock-report` on route-1 with the flow's SPEF |
 | Utilization final | about 70% (ceiling 80%) | 66.15% | `make utilization` on route-1 |
+| Scan shift through every chain, final netlist | every chain shifts | pass, chains of 657 to 662 flops | `tests/scan` on route-1's netlist |
 | Setup and hold after the tree, hr, lr, shift, slow and fast | no miss | none (placement parasitics, worst hold slack 0.08 ns) | runs/clock_tree.rst, repair passes |
 | Global routing overflow | 0 | 0 after 40 iterations | runs/global_route.rst, grt-3 |
 | Utilization at floorplan | 56% | 56.01% | `make utilization` |
@@ -112,9 +113,10 @@ one row each, with the figure.
   at the fast corner), the `fab_clk` tree (0.98 ns of skew and 2.72 ns of
   insertion at the slow corner, port-register skew 0.66 ns against 0.5), one clock pin slew at typical (189 ps against 150), and recovery on
   the FIFO's reset; a post-route repair stage is still to be written.
-- The second routed run (the current scripts) stalled in global routing,
-  which kept taking non-default rules off clock nets to clear about 70
-  congested cells; 40 congestion iterations cleared route-1.
+- The second routed run (route-2, the current scripts) ended global routing
+  with an overflow of 54 after 40 congestion iterations, and the flow's
+  incremental route stopped on it; 40 iterations had cleared route-1, and the
+  next run has 100.
 - `mutants:all` is a `tool:` row: identical sources give 25 or 26 of 30,
   because the equivalence proof of one mutant (the matched filter's
   `stage_number` without a reset) stops at eight timeframes in some runs. The

@@ -23,13 +23,12 @@ sdc = ["flow/sdc/purcell_edp_lr.sdc"]
 name = "shift"
 sdc = ["flow/sdc/purcell_edp_shift.sdc"]
 
-# Scan ports in the functional modes: the same 40% budget as in shift, on each chain's clock, against the pin
+# Scan ports in the functional modes: the same 40% budget as in shift, on each chain's clock
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["hr", "lr"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
-against = "pin"
 
 # Kit memories
 [[macro]]

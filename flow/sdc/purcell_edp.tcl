@@ -112,21 +112,24 @@ if {$edp_mode ne "shift"} {
   set_output_delay {*}$outside -min 0.0 $fabric_outputs
 }
 
-# Scan, south, in functional modes: 40% of the period of each chain's clock, against the pin
+# Scan, south, in functional modes: 40% of the period of each chain's clock, against the mean clock arrival
+if {$edp_mode ne "shift"} {
+  set chain_outside [at_mean_arrival core]
+}
 if {$edp_mode eq "hr"} {
-  set_input_delay -clock adc_hr -max 2.857 $core_scan_in
-  set_input_delay -clock adc_hr -min 0.0 $core_scan_in
-  set_output_delay -clock adc_hr -max 2.857 $core_scan_out
-  set_output_delay -clock adc_hr -min 0.0 $core_scan_out
+  set_input_delay {*}$chain_outside -max 2.857 $core_scan_in
+  set_input_delay {*}$chain_outside -min 0.0 $core_scan_in
+  set_output_delay {*}$chain_outside -max 2.857 $core_scan_out
+  set_output_delay {*}$chain_outside -min 0.0 $core_scan_out
 } elseif {$edp_mode eq "lr"} {
-  set_input_delay -clock adc_lr -max 4.0 $core_scan_in
-  set_input_delay -clock adc_lr -min 0.0 $core_scan_in
-  set_output_delay -clock adc_lr -max 4.0 $core_scan_out
-  set_output_delay -clock adc_lr -min 0.0 $core_scan_out
+  set_input_delay {*}$chain_outside -max 4.0 $core_scan_in
+  set_input_delay {*}$chain_outside -min 0.0 $core_scan_in
+  set_output_delay {*}$chain_outside -max 4.0 $core_scan_out
+  set_output_delay {*}$chain_outside -min 0.0 $core_scan_out
 }
 if {$edp_mode ne "shift"} {
-  set_output_delay -clock fab_clk -max 5.333 $fabric_scan_out
-  set_output_delay -clock fab_clk -min 0.0 $fabric_scan_out
+  set_output_delay {*}$outside -max 5.333 $fabric_scan_out
+  set_output_delay {*}$outside -min 0.0 $fabric_scan_out
 }
 
 # Every port in shift: 40% of the scan period against the pin

@@ -107,8 +107,8 @@ one row each, with the figure.
   the Metal5 straps (routing and LVS), `scan_out` toggling with `scan_mode`
   low (gate-level runs, power and IR drop), the slew and capacitance misses on
   the record FIFO's detoured nets (repair_design on global-route parasitics),
-  and the scan ports' budgets in hr and lr (the project entry now says
-  against the pin; the early run judges it).
+  and the scan ports' budgets in hr and lr (the SDC now budgets them from the
+  core clock's mean arrival; the early run passes sdc).
 - Not fixed: hold misses after routing on `fab_clk` scan data paths (-0.39 ns
   at the fast corner), the `fab_clk` tree (0.98 ns of skew and 2.72 ns of
   insertion at the slow corner, port-register skew 0.66 ns against 0.5), one clock pin slew at typical (189 ps against 150), and recovery on

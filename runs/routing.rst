@@ -81,3 +81,12 @@ global routing ended with an overflow of 54 (Metal3 11, Metal5 43) after 40
 congestion iterations and eight clock nets stripped of their non-default rule,
 and the flow's incremental route after power recovery stopped on it
 (``GRT-0116``). The congestion iterations are raised to 100 for the next run.
+
+route-1 with the current constraints
+====================================
+
+``signoff run --only sdc,slack,clocks`` on route-1 after the scan ports in hr and
+lr were budgeted from the core clock's mean arrival: sdc passes (35 of 35); slack
+and clocks keep route-1's misses, plus a setup miss at the typical corner from
+``scan_in[2]`` to ``u_core_control.cfar_scale[5]`` (-0.284 ns), whose hold delay was
+sized for the old budget against the pin.

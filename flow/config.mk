@@ -63,6 +63,11 @@ export IO_PLACER_V = Metal2
 
 # Placement
 export PLACE_DENSITY = 0.70
+# Placement's repair_design over-fixes slew and capacitance by a fifth: routed long nets came out above their
+# placement estimates, and sign-off scales capacitance by 1.12 at the slow corner (route-4: 24 slew and 43
+# capacitance pins over at the slow corner)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/pre_global_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl

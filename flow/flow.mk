@@ -77,18 +77,24 @@ scan-test:
 	$(MAKE) -C tests/scan -j3 all NETLIST=$(FLOW_RESULTS)/6_final.v
 
 # The whole build and sign-off from committed files: layout, sign-off's extraction, the hand-off views (which the
-# full run compares with views/), every sign-off group, then the project's own checks on the same database.
-# Every step runs; the target fails if any failed.
+# full run compares with views/), then every sign-off group and, beside it, the project's own checks on the same
+# database. Every step runs; the target fails if any failed.
 SIGNOFF_RUN = signoff run signoff/purcell_edp.toml -D variant=$(FLOW_VARIANT) -j 8
-.PHONY: signoff signoff-run own-checks
+.PHONY: signoff signoff-run signoff-prepare signoff-full own-checks
 signoff:
 	$(MAKE) layout
-	status=0; $(MAKE) signoff-run || status=1; $(MAKE) own-checks || status=1; exit $$status
+	status=0; $(MAKE) signoff-prepare || status=1; $(MAKE) -k -j2 signoff-full own-checks || status=1; exit $$status
 
 signoff-run:
+	$(MAKE) signoff-prepare
+	$(MAKE) signoff-full
+
+signoff-prepare:
 	$(SIGNOFF_RUN) --only parasitics --out build/signoff/extract
 	$(MAKE) -j2 handoff
-	$(SIGNOFF_RUN) --out build/signoff/full | tee build/signoff/full.txt
+
+signoff-full:
+	$(SIGNOFF_RUN) --out build/signoff/full > build/signoff/full.txt 2>&1; tail -n 40 build/signoff/full.txt
 	grep -q '^SIGNOFF PASS' build/signoff/full.txt
 
 own-checks:
@@ -126,7 +132,8 @@ $(FLOW_RESULTS)/4_2_cts_repaired.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/c
 	cp $(FLOW_RESULTS)/4_2_pass$$pass.odb $@
 	cp $@ $(FLOW_RESULTS)/4_cts.odb
 
-# Repair on the routed design, one corner and one mode a pass, then the changed nets routed again
+# Repair on the routed design, one corner and one mode a pass, then the changed nets routed again: slew and
+# capacitance first (buffering the long nets whose routed load exceeds the limits), then hold, then setup
 ROUTE_REPAIR = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) \
                DONT_USE_CELLS="$(call ORFS_VALUE,DONT_USE_CELLS)" \
                MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -no_init -threads 8 -exit flow/scripts/route_repair.tcl
@@ -142,8 +149,8 @@ define ROUTE_REPAIR_ROUND
 	rm -f $(FLOW_RESULTS)/5_2_$(3)_touched.txt
 	touch $(FLOW_RESULTS)/5_2_$(3)_touched.txt
 	set -e; pass=0; \
-	for step in "slow flow hold" "slow shift hold" "fast flow hold" "fast shift hold" "slow flow setup" "slow lr setup" \
-	            "slow shift setup" "fast flow hold"; do \
+	for step in "slow flow design" "slow flow hold" "slow shift hold" "fast flow hold" "fast shift hold" "slow flow setup" \
+	            "slow lr setup" "slow shift setup" "fast flow hold"; do \
 	  set -- $$step; next=$$((pass + 1)); \
 	  IN_DB=$(FLOW_RESULTS)/5_2_$(3)_pass$$pass.odb OUT_DB=$(FLOW_RESULTS)/5_2_$(3)_pass$$next.odb CORNER=$$1 \
 	  REPAIR=$$3 SDC=$(CURDIR)/flow/sdc/purcell_edp_$$2.sdc TOUCHED=$(FLOW_RESULTS)/5_2_$(3)_touched.txt \

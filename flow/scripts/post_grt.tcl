@@ -7,7 +7,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_design
+# Margins: sign-off scales the extracted capacitance by 1.12 at the slow corner, which these estimates do not, and
+# routed long nets came out above their global-route estimates (route-4: 43 capacitance pins over 300 fF at the slow
+# corner after routing, where this step had found 8)
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -2,7 +2,7 @@
 # Parasitics are the routed wires' own, extracted with the platform's rules; nets that an earlier pass changed have
 # no wires yet and keep placement estimates. Only new and resized cells are legalized, and every net whose pins
 # changed is listed for the routing stage.
-# Environment: IN_DB, OUT_DB, CORNER, SDC, REPAIR (hold or setup), LIB_FILES_CORNER, DONT_USE_CELLS,
+# Environment: IN_DB, OUT_DB, CORNER, SDC, REPAIR (design, hold or setup), LIB_FILES_CORNER, DONT_USE_CELLS,
 # HOLD_SLACK_MARGIN, TOUCHED (file of net names, appended), MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
 
 foreach lib $::env(LIB_FILES_CORNER) {
@@ -33,9 +33,13 @@ if {$::env(CORNER) eq "slow"} {
 }
 write_spef $spef
 read_spef $spef
-# Nets that the resizer changes are then estimated from their global routes, which the incremental router keeps up
-# to date (with the SPEF as source, new nets had no routes and buffering failed with RSZ-0074)
-est::set_parasitics_src global_routing
+# Hold passes estimate the nets that they change from their global routes, which the incremental router keeps up
+# to date. Buffering cannot build its trees from those routes on the routed database (RSZ-0074 on some nets whose
+# pins share a routing cell), so the passes that buffer (design, setup) keep the SPEF and estimate new nets from
+# placement; the routing stage and the next round's extraction judge them.
+if {$::env(REPAIR) eq "hold"} {
+  est::set_parasitics_src global_routing
+}
 puts "route_repair: $::env(CORNER) corner, [file tail $::env(SDC)], $::env(REPAIR)"
 report_worst_slack -max
 report_worst_slack -min
@@ -61,10 +65,11 @@ foreach net [$block getNets] {
 
 if {$::env(REPAIR) eq "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} elseif {$::env(REPAIR) eq "design"} {
+  repair_design -verbose
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 } else {
-  # Sizing only: buffering builds trees from the global routes, and on the routed database some of them miss a pin
-  # (RSZ-0074 on route-1's database)
-  repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+  repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
 }
 
 # Legalize the new and resized cells only

@@ -95,6 +95,7 @@ foreach core_part $eastern_parts fabric_part $fabric_parts {
 set tie_high [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set gate_master [$db findMaster sg13g2_and2_2]
+set port_buffer_master [$db findMaster sg13g2_buf_1]
 
 # scan_mode after its port buffer, if it has one
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
@@ -140,7 +141,8 @@ foreach entry $chains {
   }
 
   # Chain output: the port's tie is replaced by a gate from the last flop, so that scan_out stays low with
-  # scan_mode low, as the interface specifies
+  # scan_mode low, as the interface specifies, and a port buffer like every other output's (the flow's port
+  # buffering ran before the stitch, on the tie)
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     set driver [$iterm getInst]
@@ -151,7 +153,11 @@ foreach entry $chains {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm X] connect $port_net
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gate_net
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $gate_net
+  [$port_buffer findITerm X] connect $port_net
 
   puts $report "chain $chain [expr {[llength $first_part] + [llength $second_part]}] flops: [join $members { }]"
   incr chain

@@ -245,6 +245,15 @@ stands in for the tool's proof: ABC dprove proves mutant 10 and survivors 1,
 changes that reach the ports different. Survivors 16, 19, 95 and 108 have a
 written argument in the commit that added the proofs.
 
+Tried again on commit b59a30a (mut-1 to mut-4, ``signoff run --only
+mutants``, 3 or 4 jobs each, beside a routed run): all four passed with 26 of
+30 (86.7%, bar 85%) and 17 of 20 in the control draw, mutant 10 proved
+equivalent each time, and signoff noted that nothing failed under the
+``tool:`` row. The row is removed; the
+25 of 30 seen once before stands in this record, and the row returns if a run
+shows it again. The survivors left in the whole draw are 1 and 2, which the
+own proofs find equivalent, and 16 and 19, which have the written arguments.
+
 CI
 ==
 

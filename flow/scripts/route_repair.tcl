@@ -2,8 +2,8 @@
 # Parasitics are the routed wires' own, extracted with the platform's rules; nets that an earlier pass changed have
 # no wires yet and keep placement estimates. Only new and resized cells are legalized, and every net whose pins
 # changed is listed for the routing stage.
-# Environment: IN_DB, OUT_DB, CORNER, SDC, REPAIR (design, hold or setup), LIB_FILES_CORNER, DONT_USE_CELLS,
-# HOLD_SLACK_MARGIN, TOUCHED (file of net names, appended), MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
+# Environment: IN_DB, OUT_DB, CORNER, SDC, REPAIR (hold or setup), LIB_FILES_CORNER, DONT_USE_CELLS,
+# HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN, TOUCHED (file of net names, appended), MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
 
 foreach lib $::env(LIB_FILES_CORNER) {
   read_liberty $lib
@@ -35,8 +35,8 @@ write_spef $spef
 read_spef $spef
 # Hold passes estimate the nets that they change from their global routes, which the incremental router keeps up
 # to date. Buffering cannot build its trees from those routes on the routed database (RSZ-0074 on some nets whose
-# pins share a routing cell), so the passes that buffer (design, setup) keep the SPEF and estimate new nets from
-# placement; the routing stage and the next round's extraction judge them.
+# pins share a routing cell), so the setup passes, which buffer, keep the SPEF and estimate new nets from placement;
+# the routing stage and the next round's extraction judge them.
 if {$::env(REPAIR) eq "hold"} {
   est::set_parasitics_src global_routing
 }
@@ -65,11 +65,9 @@ foreach net [$block getNets] {
 
 if {$::env(REPAIR) eq "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-} elseif {$::env(REPAIR) eq "design"} {
-  repair_design -verbose
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
 } else {
-  repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal \
+    -verbose
 }
 
 # Legalize the new and resized cells only

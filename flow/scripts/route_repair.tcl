@@ -66,8 +66,14 @@ foreach net [$block getNets] {
 if {$::env(REPAIR) eq "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal \
-    -verbose
+  # Buffering first; on some nets it stops with RSZ-0074 (no route tree from the global routes), and the pass then
+  # goes on with sizing alone from where it stopped
+  set sizing [list -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal]
+  if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_gate_cloning \
+                -skip_buffer_removal -verbose} message]} {
+    puts "route_repair: buffering stopped ($message); sizing only"
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$sizing -verbose
+  }
 }
 
 # Legalize the new and resized cells only

@@ -5,7 +5,7 @@
 CLOCK_WORK = $(CURDIR)/build/clock_report
 CLOCK_DB ?= $(FLOW_RESULTS)/6_final.odb
 # On the final database, sign-off's extraction of each corner
-SIGNOFF_PARASITICS ?= $(CURDIR)/build/signoff/full/parasitics
+SIGNOFF_PARASITICS ?= $(CURDIR)/build/signoff/extract/parasitics
 SIGNOFF_SPEF = slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef typ=$(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef \
                fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 CLOCK_SPEF ?= $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(CLOCK_DB)),$(SIGNOFF_SPEF))

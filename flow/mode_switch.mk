@@ -3,7 +3,7 @@
 
 MODE_SWITCH_DB ?= $(FLOW_RESULTS)/6_final.odb
 MODE_SWITCH_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-MODE_SWITCH_SPEF_DIR ?= $(CURDIR)/build/signoff/full/parasitics
+MODE_SWITCH_SPEF_DIR ?= $(CURDIR)/build/signoff/extract/parasitics
 MODE_SWITCH_WORK ?= $(CURDIR)/build/mode_switch_timed
 # Runs at once, one thread and 0.6 GB each
 MODE_SWITCH_JOBS ?= 4

@@ -170,6 +170,34 @@ corner), and every other group passes (DRC 0, LVS, routing, gate-level runs,
 power 75.2 mW, IR drop 2.51 mV). The committed ``make route-repair`` runs both
 rounds with the scale, while route-4's first round (route-3's) ran without it.
 
+Trials on route-4's database (eco-1 to eco-3)
+=============================================
+
+Each trial read route-4's routed database, ran repair passes with the
+platform's extraction rules and the corner's capacitance scale (which
+reproduced sign-off's route-4 figures: hr slow setup -0.50 ns,
+``core_write_data[23]/D`` 3.03 ns of slew), then, where stated, routed every
+signal net again and read the result the same way.
+
+- eco-1: a repair_design pass at the slow corner found 14 slew, 12 fanout
+  and 44 capacitance violations and inserted 29 buffers in 68 nets; setup
+  passes with buffering allowed followed. After the routing, hr slow setup
+  was -0.13 ns in the core group, but recovery was -2.03 ns: the antenna
+  diodes count as fanout for the resizer, which split the reset tree's nets
+  with buf_1 buffers driving up to 0.30 pF (1.9 ns of slew). The
+  repair_design pass was left out, and the setup passes now repair to a
+  margin of 0.15 ns, since the routing moved met paths by up to 0.13 ns.
+- eco-2: a setup pass with buffering allowed stopped with RSZ-0074 after its
+  first moves; the pass now goes on with sizing alone when that happens. On
+  route-4's database it took hr slow setup from -0.50 to -0.13 ns (53 cells
+  new or resized).
+
+The slew and capacitance misses are addressed before routing instead:
+placement's repair_design over-fixes by 20% (``SLEW_MARGIN``,
+``CAP_MARGIN``) and the one on global-route parasitics by 25%, which covers
+the slow corner's capacitance scale of 1.12 and the excess of routed long
+nets over their estimates. The scan-out ports get port buffers in the stitch.
+
 Recovery and removal
 ====================
 

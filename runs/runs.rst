@@ -176,3 +176,39 @@ Run table
      - 0 (router and DRC)
      - 771,599 um2 of cells, 66.86%, 48,844 cells
      - closure.rst
+   * - eco-1
+     - route-4's database, one routed repair round with a repair_design pass and buffering setup passes, routed again
+     - -0.13 (hr slow core), recovery -2.03 (hr slow)
+     - -17.56 (hr slow)
+     - +0.02 (fast)
+     - 0
+     - 0 (router)
+     -
+     - closure.rst
+   * - eco-2
+     - route-4's database, one setup pass with buffering and the sizing fallback after RSZ-0074
+     - -0.13 (hr slow, before routing)
+     - -0.24
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - mut-1 to mut-4
+     - ``signoff run --only mutants`` on b59a30a, four times
+     - 26 of 30, 17 of 20 each time
+     -
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - rel-1, rel-2
+     - ``make signoff`` from clean checkouts of b59a30a and 15414b6, stopped at detailed routing and at placement once eco-1 and eco-2 showed faults in the routed repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure.rst

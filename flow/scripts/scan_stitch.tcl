@@ -141,7 +141,8 @@ foreach entry $chains {
   }
 
   # Chain output: the port's tie is replaced by a gate from the last flop, so that scan_out stays low with
-  # scan_mode low, as the interface specifies, and a port buffer like every other output's
+  # scan_mode low, as the interface specifies, and a port buffer like every other output's (the flow's port
+  # buffering ran before the stitch, on the tie)
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     set driver [$iterm getInst]
@@ -155,8 +156,6 @@ foreach entry $chains {
   set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm X] connect $gate_net
   set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
-  # Global placement's remove_buffers took these out in rel-3, and its port buffering skipped the scan outputs
-  $port_buffer setDoNotTouch 1
   [$port_buffer findITerm A] connect $gate_net
   [$port_buffer findITerm X] connect $port_net
 

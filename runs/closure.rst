@@ -294,3 +294,27 @@ Record
 ======
 
 No run has passed, so ``runs/signoff.csv`` has no row yet.
+
+route-5: release run rel-3
+==========================
+
+``make signoff`` from a clean checkout of 6f58217 (placement and global-route
+margins, buffering setup passes with the sizing fallback, setup margin 0.15
+ns). Global routing placed 58 buffers on 22 slew and 41 capacitance misses
+with the margins, and ended with zero overflow. Both routed repair rounds met
+every pass on their own extraction, and each routing moved slack again
+(round 1 after routing: -1.40 ns hr slow on ``fifo_data[29]``). Sign-off:
+
+.. code-block:: text
+
+   fail setup/hr/slow_1p08V_125C: -0.75278 ns, rec_ready to u_record_fifo.rec_data[21]; 20 of 11462 endpoints miss
+   fail hold/hr/fast_1p32V_m40C: -0.13445 ns, u_core_control.access_address[2] to the template macro's A_ADDR[2]; 11 miss
+   fail slew/hr/slow_1p08V_125C: 16 pins over; worst place14790/A 2.95 ns
+   fail capacitance/hr/slow_1p08V_125C: 25 pins over; worst u_second_pass.raw_pair_data[35]/Q 455.8 fF
+   fail port_buffers: 8 ports, scan_out[0] to scan_out[7]
+
+Every other group passed (DRC, LVS, routing, antennas, grid, gate-level
+runs, clocks, power 75.4 mW, IR 2.76 mV, mutants 26 of 30). The own clock
+report missed (core tree 2.772 ns, 0.658 ns at the slow corner). The scan_out
+buffers were removed by global placement's ``remove_buffers``; making them
+dont_touch is the fix, written but not run through the flow.

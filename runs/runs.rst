@@ -212,3 +212,12 @@ Run table
      -
      -
      - closure.rst
+   * - route-5 (rel-3)
+     - release 1.0: ``make signoff`` from a clean checkout of 6f58217, GDS and a whole sign-off run
+     - -0.753 (hr and lr slow, rec_ready)
+     - -2.65 (hr slow)
+     - -0.134 (fast, 11 endpoints)
+     - 0
+     - 0 (router and DRC)
+     - 777,623 um2 of cells, 67.16%, 49,321 cells
+     - closure.rst

@@ -15,12 +15,13 @@ Purcell-EDP interface.
 The block is not signed off.
 The run figures below come from route-3 (``make signoff FLOW_VARIANT=v6``),
 and every table that holds such figures names that run in its title.
-The committed views come from route-4, which is route-3 after a second round
-of the repair on the routed database; its clock insertion differs from
-route-3's by 0.03 ns at most.
-Route-4 still misses setup at the slow corner (-0.495 ns in hr) and slew and
-capacitance on long nets at the slow corner (README, Open items).
-The release run replaces the figures table by table.
+Release 1.0 is route-5, built by ``make signoff`` from a clean checkout
+(run rel-3), and the committed timing models are route-5's.
+Its main figures are in the README's results table: core tree 2.772 ns of
+insertion and 0.658 ns of skew at the slow corner (over the 2.7 and 0.6 ns
+limits), fab_clk 1.205 and 0.122 ns, setup -0.753 ns at the slow corner and
+hold -0.134 ns at the fast corner.
+The tables below still give route-3's figures, each named in its title.
 
 Views
 =====
@@ -29,7 +30,7 @@ Views
 ``make -j2 handoff``, which writes the views into ``build/handoff/``.
 The abstract and the timing models are also committed under ``views/``, and
 sign-off compares those copies with a fresh build.
-The committed copies are route-4's.
+The committed copies are route-5's.
 
 .. list-table::
    :header-rows: 1

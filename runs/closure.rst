@@ -317,4 +317,4 @@ Every other group passed (DRC, LVS, routing, antennas, grid, gate-level
 runs, clocks, power 75.4 mW, IR 2.76 mV, mutants 26 of 30). The own clock
 report missed (core tree 2.772 ns, 0.658 ns at the slow corner). The scan_out
 buffers were removed by global placement's ``remove_buffers``; making them
-dont_touch is the fix, written but not run through the flow.
+dont_touch in the stitch is the fix, left out of the scripts until a flow run has tried it.

@@ -145,7 +145,7 @@ each, with the figure.
   455.8 fF, and the template and FIFO macros' clock pin slew at the typical
   and fast corners. The eight `scan_out` ports still have no port buffer:
   global placement's `remove_buffers` takes out the buffers that the stitch
-  adds (a dont_touch on them is the fix, not yet run through the flow).
+  adds (making them dont_touch in the stitch is the fix, not yet in the scripts since no flow run has tried it).
 - Core clock tree at the slow corner: 2.772 ns of insertion and 0.658 ns of
   skew (limits 2.7 and 0.6), latest sink a record FIFO pin flop.
 - The timed mode-switch test: no switch cuts a phase and all 3,150 beats

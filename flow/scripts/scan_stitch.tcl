@@ -141,8 +141,7 @@ foreach entry $chains {
   }
 
   # Chain output: the port's tie is replaced by a gate from the last flop, so that scan_out stays low with
-  # scan_mode low, as the interface specifies, and a port buffer like every other output's (the flow's port
-  # buffering ran before the stitch, on the tie)
+  # scan_mode low, as the interface specifies, and a port buffer like every other output's
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     set driver [$iterm getInst]
@@ -158,6 +157,9 @@ foreach entry $chains {
   set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
   [$port_buffer findITerm A] connect $gate_net
   [$port_buffer findITerm X] connect $port_net
+  # Global placement's remove_buffers took these out in rel-3, and its port buffering skipped the scan outputs;
+  # dont_touch is set once the pins are connected (ODB-0369 refuses a connection to a dont_touch cell)
+  $port_buffer setDoNotTouch 1
 
   puts $report "chain $chain [expr {[llength $first_part] + [llength $second_part]}] flops: [join $members { }]"
   incr chain

@@ -3,6 +3,7 @@
 # ports' budgets start from the mean arrival of fab_clk at its registers. Repair covers the slow and fast corners;
 # hold at the fast corner includes the AFE inputs, timed against the clock at the pin, and the SRAM inputs.
 source $::env(FLOW_DIR)/scripts/fab_macro_clock.tcl
+source $::env(FLOW_DIR)/scripts/macro_clock_split.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/sdc/purcell_edp_flow.sdc

@@ -132,12 +132,13 @@ $(FLOW_RESULTS)/4_2_cts_repaired.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/c
 	cp $(FLOW_RESULTS)/4_2_pass$$pass.odb $@
 	cp $@ $(FLOW_RESULTS)/4_cts.odb
 
-# Repair on the routed design, one corner and one mode a pass, then the changed nets routed again: hold, then setup.
-# A repair_design pass here was tried on route-4's database and left out: the antenna diodes count as fanout for the
-# resizer, which split the reset tree's nets with buf_1 buffers, and recovery in hr fell from +0.38 to -2.03 ns
-# after the routing (trial eco-1).
+# Repair on the routed design, one corner and one mode a pass, then the changed nets routed again: slew and
+# capacitance, hold, setup, setup again on the global routes of the nets that the setup passes made, and hold.
+# The repair_design pass disconnects the antenna diodes while it runs: with them, the resizer counted them as fanout
+# and split the reset tree's nets with buf_1 buffers, and recovery in hr fell from +0.38 to -2.03 ns after the
+# routing (trial eco-1 on route-4's database).
 ROUTE_REPAIR = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) \
-               SETUP_SLACK_MARGIN=$(ROUTE_SETUP_MARGIN) \
+               SETUP_SLACK_MARGIN=$(ROUTE_SETUP_MARGIN) SLEW_MARGIN=25 CAP_MARGIN=25 \
                DONT_USE_CELLS="$(call ORFS_VALUE,DONT_USE_CELLS)" \
                MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -no_init -threads 8 -exit flow/scripts/route_repair.tcl
 # Hold slack with sign-off's fast extraction was up to 0.053 ns below that with the platform's rules (route-1, 3,593
@@ -155,8 +156,8 @@ define ROUTE_REPAIR_ROUND
 	rm -f $(FLOW_RESULTS)/5_2_$(3)_touched.txt
 	touch $(FLOW_RESULTS)/5_2_$(3)_touched.txt
 	set -e; pass=0; \
-	for step in "slow flow hold" "slow shift hold" "fast flow hold" "fast shift hold" "slow flow setup" "slow lr setup" \
-	            "slow shift setup" "fast flow hold"; do \
+	for step in "slow flow design" "slow flow hold" "slow shift hold" "fast flow hold" "fast shift hold" "slow flow setup" \
+	            "slow lr setup" "slow shift setup" "slow flow setup" "fast flow hold"; do \
 	  set -- $$step; next=$$((pass + 1)); \
 	  IN_DB=$(FLOW_RESULTS)/5_2_$(3)_pass$$pass.odb OUT_DB=$(FLOW_RESULTS)/5_2_$(3)_pass$$next.odb CORNER=$$1 \
 	  REPAIR=$$3 SDC=$(CURDIR)/flow/sdc/purcell_edp_$$2.sdc TOUCHED=$(FLOW_RESULTS)/5_2_$(3)_touched.txt \

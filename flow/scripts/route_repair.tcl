@@ -1,9 +1,10 @@
 # One repair pass on the routed design, at one corner in one mode
-# Parasitics are the routed wires' own, extracted with the platform's rules; nets that an earlier pass changed have
-# no wires yet and keep placement estimates. Only new and resized cells are legalized, and every net whose pins
+# Parasitics are the routed wires' own, extracted with the platform's rules; nets that an earlier pass of the round
+# changed are estimated from their global routes. Only new and resized cells are legalized, and every net whose pins
 # changed is listed for the routing stage.
-# Environment: IN_DB, OUT_DB, CORNER, SDC, REPAIR (hold or setup), LIB_FILES_CORNER, DONT_USE_CELLS,
-# HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN, TOUCHED (file of net names, appended), MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
+# Environment: IN_DB, OUT_DB, CORNER, SDC, REPAIR (design, hold or setup), LIB_FILES_CORNER, DONT_USE_CELLS,
+# HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN, SLEW_MARGIN, CAP_MARGIN, TOUCHED (file of net names, appended),
+# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
 
 foreach lib $::env(LIB_FILES_CORNER) {
   read_liberty $lib
@@ -13,6 +14,26 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Antenna diodes count as fanout for the resizer: a repair_design pass with them split the reset tree's nets into
+# buf_1 chains (trial eco-1, recovery -2.03 ns). For that pass they are disconnected, and connected again afterwards
+# to the nets that they were on; the routing stage checks and repairs antennas on the new routes.
+set diodes {}
+if {$::env(REPAIR) eq "design"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend diodes [list $iterm [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
 
 # Global routes for the resizer's buffer trees and its incremental updates (without a router it crashes in
 # addDirtyNet, and the stored guides miss the antenna diodes); the routing stage judges congestion
@@ -20,8 +41,11 @@ source $::env(FLOW_DIR)/scripts/fastroute.tcl
 global_route -allow_congestion
 global_route -start_incremental
 
-# Parasitics
-estimate_parasitics -placement
+# Parasitics: extraction for the routed nets, global routes for the nets that earlier passes of the round changed
+# (they have no wires). With placement estimates in their place, route-5's second round judged place14069's output
+# (seven loads over 530 um) at 33 fF and the path from rec_ready to the FIFO's rec_data[21] at +1.11 ns; routed,
+# the net had 277 fF and the path -0.75 ns.
+estimate_parasitics -global_routing
 set spef [file rootname $::env(OUT_DB)].spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -35,18 +59,19 @@ write_spef $spef
 read_spef $spef
 # Hold passes estimate the nets that they change from their global routes, which the incremental router keeps up
 # to date. Buffering cannot build its trees from those routes on the routed database (RSZ-0074 on some nets whose
-# pins share a routing cell), so the setup passes, which buffer, keep the SPEF and estimate new nets from placement;
-# the routing stage and the next round's extraction judge them.
+# pins share a routing cell), so the design and setup passes estimate the nets that they create from placement; the
+# next pass of the round estimates them from their global routes, and the round ends with a second setup pass.
 if {$::env(REPAIR) eq "hold"} {
   est::set_parasitics_src global_routing
+} else {
+  est::set_parasitics_src placement
 }
-puts "route_repair: $::env(CORNER) corner, [file tail $::env(SDC)], $::env(REPAIR)"
+puts "route_repair: $::env(CORNER) corner, [file tail $::env(SDC)], $::env(REPAIR), [llength $diodes] diodes disconnected"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
 # Cells and net pins before repair
-set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -63,7 +88,9 @@ foreach net [$block getNets] {
   }
 }
 
-if {$::env(REPAIR) eq "hold"} {
+if {$::env(REPAIR) eq "design"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+} elseif {$::env(REPAIR) eq "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
   # Buffering first; on some nets it stops with RSZ-0074 (no route tree from the global routes), and the pass then
@@ -120,6 +147,10 @@ foreach name [dict keys $again] {
 }
 close $touched
 puts "route_repair: [llength $changed] new or resized cells, [dict size $again] nets to route again"
+foreach entry $diodes {
+  lassign $entry iterm name
+  $iterm connect [$block findNet $name]
+}
 
 report_worst_slack -max
 report_worst_slack -min

@@ -150,7 +150,8 @@ ROUTE_SETUP_MARGIN ?= 0.15
 .PHONY: route-repair
 route-repair: $(FLOW_RESULTS)/5_2_route_repaired.odb
 
-# One round: the passes on IN ($(1)), then every signal net routed again into OUT ($(2)); $(3) names the round.
+# One round: the passes on IN ($(1)), each on an extraction of its input made in a session of its own, then the
+# changed nets routed again into OUT ($(2)), the other nets kept; $(3) names the round.
 define ROUTE_REPAIR_ROUND
 	cp $(1) $(FLOW_RESULTS)/5_2_$(3)_pass0.odb
 	rm -f $(FLOW_RESULTS)/5_2_$(3)_touched.txt
@@ -159,7 +160,11 @@ define ROUTE_REPAIR_ROUND
 	for step in "slow flow design" "slow flow hold" "slow shift hold" "fast flow hold" "fast shift hold" "slow flow setup" \
 	            "slow lr setup" "slow shift setup" "slow flow setup" "fast flow hold"; do \
 	  set -- $$step; next=$$((pass + 1)); \
+	  IN_DB=$(FLOW_RESULTS)/5_2_$(3)_pass$$pass.odb CORNER=$$1 REPAIR=$$3 SPEF=$(FLOW_RESULTS)/5_2_$(3)_pass$$next.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -threads 8 -exit flow/scripts/route_extract.tcl \
+	  > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_$(3)_extract$$next.log 2>&1; \
 	  IN_DB=$(FLOW_RESULTS)/5_2_$(3)_pass$$pass.odb OUT_DB=$(FLOW_RESULTS)/5_2_$(3)_pass$$next.odb CORNER=$$1 \
+	  SPEF=$(FLOW_RESULTS)/5_2_$(3)_pass$$next.spef \
 	  REPAIR=$$3 SDC=$(CURDIR)/flow/sdc/purcell_edp_$$2.sdc TOUCHED=$(FLOW_RESULTS)/5_2_$(3)_touched.txt \
 	  LIB_FILES_CORNER="$$(if [ $$1 = slow ]; then echo $(call ORFS_VALUE,SLOW_LIB_FILES); else echo $(call ORFS_VALUE,FAST_LIB_FILES); fi)" \
 	  $(ROUTE_REPAIR) > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_$(3)_pass$$next.log 2>&1; \
@@ -167,14 +172,14 @@ define ROUTE_REPAIR_ROUND
 	  pass=$$next; \
 	done; \
 	IN_DB=$(FLOW_RESULTS)/5_2_$(3)_pass$$pass.odb OUT_DB=$(2) TOUCHED=$(FLOW_RESULTS)/5_2_$(3)_touched.txt \
-	  FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DETAILED_ROUTE_END_ITERATION=20 \
+	  GUIDE_DB=$(1) FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DETAILED_ROUTE_END_ITERATION=20 \
 	  REPORT_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/purcell_edp/$(FLOW_VARIANT) \
 	  openroad -no_init -threads 8 -exit flow/scripts/route_repair_route.tcl > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_$(3)_route.log 2>&1
 	grep "^route_repair_route\|Number of violations" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_$(3)_route.log | tail -3
 endef
 
 # Two rounds: the routing after the first moves long nets, whose new loads the second round sizes for (route-3)
-$(FLOW_RESULTS)/5_2_round1.odb: flow/scripts/route_repair.tcl flow/scripts/route_repair_route.tcl
+$(FLOW_RESULTS)/5_2_round1.odb: flow/scripts/route_repair.tcl flow/scripts/route_repair_route.tcl flow/scripts/route_extract.tcl
 	test -f $(FLOW_RESULTS)/5_2_route.odb
 	mkdir -p $(FLOW_WORK)/logs $(FLOW_WORK)/reports/ihp-sg13g2/purcell_edp/$(FLOW_VARIANT)
 	test -f $(FLOW_RESULTS)/5_2_route_unrepaired.odb || cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_unrepaired.odb

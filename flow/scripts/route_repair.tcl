@@ -3,8 +3,8 @@
 # changed are estimated from their global routes. Only new and resized cells are legalized, and every net whose pins
 # changed is listed for the routing stage.
 # Environment: IN_DB, OUT_DB, CORNER, SDC, REPAIR (design, hold or setup), LIB_FILES_CORNER, DONT_USE_CELLS,
-# HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN, SLEW_MARGIN, CAP_MARGIN, TOUCHED (file of net names, appended),
-# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
+# HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN, SLEW_MARGIN, CAP_MARGIN, SPEF (the routed wires at this corner),
+# TOUCHED (file of net names, appended), MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
 
 foreach lib $::env(LIB_FILES_CORNER) {
   read_liberty $lib
@@ -41,22 +41,12 @@ source $::env(FLOW_DIR)/scripts/fastroute.tcl
 global_route -allow_congestion
 global_route -start_incremental
 
-# Parasitics: extraction for the routed nets, global routes for the nets that earlier passes of the round changed
-# (they have no wires). With placement estimates in their place, route-5's second round judged place14069's output
-# (seven loads over 530 um) at 33 fF and the path from rec_ready to the FIFO's rec_data[21] at +1.11 ns; routed,
-# the net had 277 fF and the path -0.75 ns.
+# Parasitics: extraction for the routed nets (route_extract.tcl, in a session of its own), global routes for the
+# nets that earlier passes of the round changed (they have no wires). With placement estimates in their place,
+# route-5's second round judged place14069's output (seven loads over 530 um) at 33 fF and the path from rec_ready
+# to the FIFO's rec_data[21] at +1.11 ns; routed, the net had 277 fF and the path -0.75 ns.
 estimate_parasitics -global_routing
-set spef [file rootname $::env(OUT_DB)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-# The rules are nominal; sign-off takes the slow and fast corners' capacitance as 1.12 and 0.88 times theirs
-if {$::env(CORNER) eq "slow"} {
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-} elseif {$::env(CORNER) eq "fast"} {
-  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-}
-write_spef $spef
-read_spef $spef
+read_spef $::env(SPEF)
 # Hold passes estimate the nets that they change from their global routes, which the incremental router keeps up
 # to date. Buffering cannot build its trees from those routes on the routed database (RSZ-0074 on some nets whose
 # pins share a routing cell), so the design and setup passes estimate the nets that they create from placement; the

@@ -1,30 +1,83 @@
-# Routing after the repair passes: global and detailed routing of every signal net, then antennas
-# Environment: IN_DB, OUT_DB, TOUCHED, FLOW_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, DETAILED_ROUTE_END_ITERATION,
+# Routing after the repair passes: the nets that the passes changed, incrementally, then antennas
+# Every other net keeps its wires and gets back the guides that it was routed on (GUIDE_DB, the round's input), since
+# each pass's global routing rewrites the guides. Routing every signal net again moved slack by up to 1.5 ns from
+# one round's routing to the next (route-5); route-5's second round, routed again from its stored guides in full,
+# missed on other paths than the sign-off run did (trial kg-1).
+# Wires with an extension point at a turn are misread by the detailed router (DRT-1010, non-orthogonal wire), so
+# every net with an extension point is routed again too.
+# Environment: IN_DB, OUT_DB, GUIDE_DB, TOUCHED, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, DETAILED_ROUTE_END_ITERATION,
 # REPORT_DIR
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
-
-# Signal wires
-# The detailed router cannot take back its own wires on this kit (DRT-1010, non-orthogonal pin patches), so every
-# signal net is routed again from new guides; the listed nets are the ones that the passes changed.
-set listed [llength [split [string trim [read [set file [open $::env(TOUCHED)]]]] "\n"]]
+set tech [[ord::get_db] getTech]
+set file [open $::env(TOUCHED)]
+set touched [dict create]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set touched $name 1
+}
 close $file
-set destroyed 0
+
+# Guides of the kept wires
+set guide_db [odb::dbDatabase_create]
+odb::read_db $guide_db $::env(GUIDE_DB)
+set guide_block [[$guide_db getChip] getBlock]
+set restored 0
+foreach guide_net [$guide_block getNets] {
+  set name [$guide_net getName]
+  if {[$guide_net getSigType] in {POWER GROUND} || [dict exists $touched $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide [$guide_net getGuides] {
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} {
+      set via_layer [$tech findLayer [$via_layer getName]]
+    }
+    set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer [$guide getBox] \
+      [$guide isCongested]]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    $copy setIsJumper [$guide isJumper]
+  }
+  incr restored
+}
+odb::dbDatabase_destroy $guide_db
+
+# Wires with extension points
+set decoder [odb::dbWireDecoder]
+set extended 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      odb::dbWire_destroy $wire
+      incr extended
+      break
+    }
   }
 }
-puts "route_repair_route: $listed nets changed by the passes, $destroyed signal wires removed"
-
-# Global routing, stopping on overflow
-source $::env(FLOW_DIR)/scripts/fastroute.tcl
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $::env(REPORT_DIR)/route_repair_congestion.rpt
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "route_repair_route: [dict size $touched] nets changed by the passes, $restored kept with their guides,\
+  $extended with extension points, $unrouted nets to route"
 
 # Detailed routing and antennas
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(REPORT_DIR)/route_repair_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1 -verbose 1]
 detailed_route {*}$route_args

@@ -88,4 +88,28 @@ check_antennas -report_file $::env(REPORT_DIR)/route_repair_antennas.log
 if {![design_is_routed]} {
   error "route_repair_route: unrouted nets remain"
 }
+
+# Supply pins of dont_touch cells
+# global_connect skips dont_touch cells (ODB-0383), so the stitch's scan_out port buffers had no supply nets in
+# route-6 (sign-off's grid and ir groups); their flag is cleared around one global_connect.
+set held [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : ""}}] ""]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+puts "route_repair_route: [llength $held] dont_touch cells connected to the supplies, $floating supply pins on no net"
+if {$floating > 0} {
+  error "route_repair_route: $floating supply pins on no net"
+}
 write_db $::env(OUT_DB)

@@ -318,3 +318,70 @@ runs, clocks, power 75.4 mW, IR 2.76 mV, mutants 26 of 30). The own clock
 report missed (core tree 2.772 ns, 0.658 ns at the slow corner). The scan_out
 buffers were removed by global placement's ``remove_buffers``; making them
 dont_touch in the stitch is the fix, left out of the scripts until a flow run has tried it.
+
+Trials on route-5's databases (place-s1 to rr-2)
+================================================
+
+- place-s1: the scan_out port buffers made dont_touch in the stitch. Setting
+  the flag before connecting them stopped the stitch with ODB-0369; set after,
+  ``make place`` kept all eight, and port buffering left them as they were
+  (RSZ-0084).
+- cts-s1, cts-s2: in route-5 two buf_16 leaves drove the seven core-clock
+  SRAM pins, three or four each over up to 1 mm (A_CLK slew 0.534 ns at the
+  typical corner). A macro cluster size of 1 in the tree builder's arguments
+  left the two leaves unchanged; ``macro_clock_split.tcl`` now gives each
+  further pin a buf_16 of its own beside the leaf (five in ``make cts``).
+- The path from ``rec_ready`` to ``rec_data[21]``, route-5's worst, was at
+  +1.11 ns in the second round's last pass and -0.75 ns after the routing:
+  place14069's output net (seven loads over 530 um) had no wires in the
+  passes, was estimated from placement at 33 fF, and was routed at 277 fF.
+  The passes now estimate such nets from their global routes.
+- drt-1: incremental detailed routing of route-5's second-round passes, with
+  the wires of the changed nets and of the 2,507 nets whose wires have
+  extension points removed (those gave DRT-1010, non-orthogonal wire, when
+  kept), after an incremental global route: 642,114 violations in the first
+  iteration, mostly shorts on Metal3 to Metal5. Stopped.
+- drt-2: the same on rr-1's routed database, straight from its routing
+  stage, with 2,398 extension-point nets and three others removed: no
+  violation after the first iteration.
+- drt-3: drt-1 again with the round's input guides restored and no global
+  route: the same 642,114 violations.
+- drt-4: drt-2's database extracted and written first: 178,967 violations
+  at 30% of the first iteration. Extraction rewrites the wires in the database
+  that it runs on, and every pass had written its database after extracting.
+- kg-1: route-5's second-round passes with every signal net routed again
+  from the stored guides, read with the flow's extraction: hr slow -0.48 ns
+  (``u_gain_step.hold_count``), lr -0.04 ns, fast hold +0.05 ns. Other paths
+  than in route-5's sign-off failed, so routing every net again moves slack
+  whatever the guides.
+- rr-1: one round of 8535c9c's passes (a slew and capacitance pass with the
+  antenna diodes disconnected, the changed nets estimated from global routes,
+  a second setup pass) on route-5's round-1 database, every net routed again:
+  hr and lr slow -0.71 ns, fast hold -0.33 ns on the record FIFO's macro pins,
+  whose A_CLK came from a shared leaf with 0.49 ns of slew.
+- rr-2: the same round with each pass's extraction in a session of its own
+  (``route_extract.tcl``) and incremental routing of the 3,377 changed and
+  extension-point nets, with every other net kept on its wires and guides:
+  hr slow -0.24 ns, lr -0.06 ns, fast hold +0.05 ns, 0 router violations and
+  0 antenna violations; the routing stage took 20 minutes instead of about
+  45. Its first pass read parasitics with the antenna diodes still connected,
+  which the committed extraction leaves out for that pass.
+
+route-6: run rel-4
+==================
+
+``make signoff`` from a clean checkout of 8535c9c (scan_out buffers
+dont_touch, one clock leaf for each SRAM, the routed passes of rr-1, every net
+routed again after each round). Excerpts are in route6.rst. Sign-off:
+setup -0.166 ns in hr and lr at the slow corner (one endpoint, ``reg_req`` to
+``request_active``), hold -0.017 ns at the fast corner (one endpoint, the
+template macro's A_REN), 2 slew and 3 capacitance pins over at the slow corner
+(worst A_DIN[43] of ``u_raw_b`` at 1.271 ns and place14777/X at 364.1 fF), and
+port buffers, macro clock slew, recovery, DRC, LVS, antennas, routing,
+clocks, gate-level runs and power (75.3 mW) all met. The grid group failed and
+ir could not count: global_connect skips dont_touch cells (ODB-0383), so the
+eight scan_out buffers' supply pins were on no net. Commit 59dd941 connects
+them after routing; on route-6's final database that left no supply pin on no
+net. The own clock report met its limits (core 2.532 ns of insertion and 0.374
+ns of skew at the slow corner), and the timed mode-switch test still misses
+(shortest low phase 3.560 ns at ``scan_clock_observe`` at the slow corner).

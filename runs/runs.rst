@@ -221,3 +221,66 @@ Run table
      - 0 (router and DRC)
      - 777,623 um2 of cells, 67.16%, 49,321 cells
      - closure.rst
+   * - place-s1
+     - ``make place`` in a scratch clone with the scan_out port buffers dont_touch; the first try set the flag before connecting them and stopped with ODB-0369, the second kept all eight
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - cts-s1, cts-s2
+     - ``make cts`` with a macro cluster size of 1 (the macro leaves unchanged), then with one buffer for each SRAM clock pin (five added)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure.rst
+   * - drt-1 to drt-4
+     - incremental detailed routing trials on route-5's databases and rr-1's routed one (see closure.rst)
+     -
+     -
+     -
+     -
+     - 642,114 (drt-1, drt-3), 0 (drt-2), 178,967 at 30% (drt-4), first iteration
+     -
+     - closure.rst
+   * - kg-1
+     - route-5's second-round passes, every signal net routed again from the stored guides, flow extraction
+     - -0.48 (hr slow), -0.04 (lr slow)
+     - -2.19 (hr slow)
+     - +0.05 (fast)
+     -
+     - 0 (router)
+     -
+     - closure.rst
+   * - rr-1
+     - a round of 8535c9c's passes on route-5's round-1 database, every signal net routed again, flow extraction
+     - -0.71 (hr and lr slow)
+     - -3.47 (hr slow)
+     - -0.33 (fast, FIFO macro pins)
+     -
+     - 0 (router)
+     -
+     - closure.rst
+   * - rr-2
+     - the same round with extraction in a session of its own and incremental routing (4ab49b0's scripts), flow extraction
+     - -0.24 (hr slow), -0.06 (lr slow)
+     - -0.75 (hr slow)
+     - +0.05 (fast)
+     -
+     - 0 (router, antennas)
+     -
+     - closure.rst
+   * - route-6 (rel-4)
+     - ``make signoff`` from a clean checkout of 8535c9c, GDS and a whole sign-off run
+     - -0.166 (hr and lr slow, reg_req, 1 endpoint)
+     - -0.17 (hr slow)
+     - -0.017 (fast, 1 endpoint)
+     - 0
+     - 0 (router and DRC)
+     - 775,103 um2 of cells, 67.04%, 48,993 cells
+     - closure.rst, route6.rst

@@ -13,15 +13,27 @@ Its function, ports and registers are in the Purcell-EDP specification and the
 Purcell-EDP interface.
 
 The block is not signed off.
-The run figures below come from route-3 (``make signoff FLOW_VARIANT=v6``),
-and every table that holds such figures names that run in its title.
-Release 1.0 is route-5, built by ``make signoff`` from a clean checkout
-(run rel-3), and the committed timing models are route-5's.
-Its main figures are in the README's results table: core tree 2.772 ns of
-insertion and 0.658 ns of skew at the slow corner (over the 2.7 and 0.6 ns
-limits), fab_clk 1.205 and 0.122 ns, setup -0.753 ns at the slow corner and
-hold -0.134 ns at the fast corner.
-The tables below still give route-3's figures, each named in its title.
+Release 1.1 is route-7, built by ``make signoff`` from a clean checkout of
+commit 59dd941 (run rel-5), and it replaces release 1.0 (route-5, run rel-3).
+The stages up to the first detailed routing were taken from route-6's build,
+because their inputs are the same in both commits, and the routed repair
+onward was run anew.
+The committed timing models are route-7's.
+Route-7's sign-off run ends in SIGNOFF FAIL, with electrical and record open
+and slack and rebuilt failed.
+The slack group fails only on the slack row that the run's checkout still
+held in the pending list, and no mode or corner misses setup or hold.
+Its main figures are these.
+The core tree has 2.506 ns of insertion and 0.325 ns of skew at the slow
+corner (hr), and ``fab_clk`` 1.206 and 0.125 ns, so both trees are within the
+2.7 and 0.6 ns limits.
+Setup is met with 0.051 ns at the slow corner (hr), and hold with 0.062 ns at
+the fast corner.
+In the timed mode-switch test the shortest low phase of the core clock at
+``scan_clock_observe`` is 3.568 ns at the slow corner and 3.555 ns at the fast
+corner, short of 3.571 ns.
+The run figures below come from route-7, and every table that holds such
+figures names its run in its title.
 
 Views
 =====
@@ -30,7 +42,10 @@ Views
 ``make -j2 handoff``, which writes the views into ``build/handoff/``.
 The abstract and the timing models are also committed under ``views/``, and
 sign-off compares those copies with a fresh build.
-The committed copies are route-5's.
+The committed copies are route-7's.
+Route-7's sign-off run compared the fresh views with the route-5 copies that
+its checkout held, so its rebuilt check failed on the six timing models,
+while the abstract was equal.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +95,8 @@ Some of what these views carry is an estimate or leaves work to the SoC:
   SDC.
 * ``make handoff-check`` compares the hr models at the slow and fast corners
   with the block's own timing at the ports.
-  On route-3 they agree within 0.004 ns (clock-to-output of
-  ``scan_clock_observe`` at slow); setup and hold agree exactly.
+  On route-7 they agree within 0.004 ns (clock-to-output of
+  ``reg_rdata[27]`` at slow), and setup and hold agree within 0.0001 ns.
   The lr and typical models have not been compared.
 
 Pins
@@ -97,7 +112,7 @@ where the record FIFO's channel opens), and the pin placer sets each pin
 inside its region.
 The exact positions are therefore those of the release's LEF.
 
-.. list-table:: Pin map, route-3 (positions from the abstract)
+.. list-table:: Pin map, route-7 (positions from the abstract)
    :header-rows: 1
    :widths: 10 12 43 35
 
@@ -239,7 +254,7 @@ its own fabric registers by that mean, at each corner.
 The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree, and
 0.5 ns for a port register's offset from the mean.
 
-.. list-table:: Core tree, route-3 (5,122 sinks)
+.. list-table:: Core tree, route-7 (5,122 sinks)
    :header-rows: 1
    :widths: 8 11 13 13 11 20 24
 
@@ -252,48 +267,48 @@ The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree, and
      - Largest offset from the mean (ns)
    * - hr
      - slow
-     - 2.170
-     - 2.544
-     - 0.373
-     - 2.240
-     - 0.073
+     - 2.181
+     - 2.506
+     - 0.325
+     - 2.224
+     - 0.081
    * - hr
      - typical
-     - 1.371
-     - 1.669
-     - 0.297
-     - 1.431
-     - 0.064
+     - 1.383
+     - 1.630
+     - 0.247
+     - 1.425
+     - 0.068
    * - hr
      - fast
-     - 0.916
-     - 1.167
-     - 0.251
-     - 0.971
-     - 0.068
+     - 0.931
+     - 1.130
+     - 0.199
+     - 0.972
+     - 0.058
    * - lr
      - slow
-     - 2.151
-     - 2.524
-     - 0.373
-     - 2.221
-     - 0.073
+     - 2.139
+     - 2.464
+     - 0.325
+     - 2.184
+     - 0.081
    * - lr
      - typical
-     - 1.359
-     - 1.656
-     - 0.297
-     - 1.419
-     - 0.064
+     - 1.355
+     - 1.601
+     - 0.247
+     - 1.397
+     - 0.068
    * - lr
      - fast
      - 0.907
-     - 1.158
-     - 0.251
-     - 0.962
-     - 0.068
+     - 1.106
+     - 0.199
+     - 0.949
+     - 0.058
 
-.. list-table:: fab_clk tree, route-3, the same in hr and lr (378 sinks)
+.. list-table:: fab_clk tree, route-7, the same in hr and lr (378 sinks)
    :header-rows: 1
    :widths: 11 15 15 13 22 24
 
@@ -304,27 +319,27 @@ The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree, and
      - Mean at port registers (ns)
      - Largest offset from the mean (ns)
    * - slow
-     - 1.090
-     - 1.219
-     - 0.129
-     - 1.063
-     - 0.026
+     - 1.082
+     - 1.206
+     - 0.125
+     - 1.045
+     - 0.018
    * - typical
      - 0.679
-     - 0.772
-     - 0.093
-     - 0.673
-     - 0.027
+     - 0.765
+     - 0.086
+     - 0.662
+     - 0.017
    * - fast
-     - 0.447
-     - 0.525
-     - 0.077
-     - 0.451
-     - 0.026
+     - 0.450
+     - 0.520
+     - 0.070
+     - 0.443
+     - 0.016
 
 The earliest and latest sinks and the skew come from ``make clock-report`` on
-route-3 with sign-off's extraction of each corner, and the mean and the offset
-from sign-off's clocks check of route-3.
+route-7 with sign-off's extraction of each corner, and the mean and the offset
+from sign-off's clocks check of route-7.
 Both count from the clock pin to the rising edge at a register clock pin, in
 the mode's SDC.
 The clock report takes the late arrival, which carries the SDC's 5% late
@@ -449,7 +464,7 @@ The hand-off SDC gives each mean-arrival budget against the clock pin of one
 block register, the one nearest the mean at every corner
 (``-reference_pin``), so any timer reads it as plain SDC.
 
-.. list-table:: Worst port slack, route-3 (sign-off's timing, setup at the slow corner and hold at the fast corner)
+.. list-table:: Worst port slack, route-7 (sign-off's timing, setup at the slow corner and hold at the fast corner)
    :header-rows: 1
    :widths: 30 12 29 29
 
@@ -459,58 +474,63 @@ block register, the one nearest the mean at every corner
      - Hold slack (ns)
    * - AFE inputs
      - hr
-     - 0.189
-     - 1.050
+     - 0.218
+     - 1.071
    * - AFE inputs
      - lr
-     - 1.643
-     - 1.060
+     - 1.652
+     - 1.095
    * - ``afe_gain_step``
      - hr
-     - 0.228
-     - 1.480
+     - 0.183
+     - 1.508
    * - ``afe_gain_step``
      - lr
-     - 2.019
-     - 1.471
+     - 1.996
+     - 1.486
    * - fabric inputs
      - hr, lr
-     - -2.461 (``reg_req``)
-     - 0.991
+     - 0.096 (``rec_ready``)
+     - 1.311
    * - fabric outputs
      - hr, lr
-     - 4.674
-     - 0.193
+     - 4.488
+     - 0.179
    * - scan ports
      - hr, lr
-     - -0.078 (``scan_in[2]``, hr)
-     - 1.050
+     - 0.289 (``scan_in[3]``, hr)
+     - 1.014
    * - ``scan_in``
      - shift
-     - 20.623
-     - 0.184
+     - 20.964
+     - 0.171
    * - ``scan_out``
      - shift
-     - 18.113
-     - 1.123
+     - 17.930
+     - 1.259
    * - AFE, fabric and ``afe_gain_step``
      - shift
-     - 15.117 (``reg_req``)
-     - 0.267 (``reg_wdata[5]``)
+     - 17.622 (``rec_ready``)
+     - 0.329 (``reg_wdata[1]``)
 
-Route-3 was timed with the current SDC.
+Route-7 was timed with the current SDC.
 Each figure is the worst slack among the endpoints whose worst path starts or
-ends at a port of the group, as route-3's timing lists them.
-The fabric input miss is the open setup item of the register request path
-(``reg_req`` to ``u_register_port.core_write_data[1]``), which is also the
-block's worst setup slack.
-``scan_in[2]`` misses by 0.078 ns in hr at the slow corner.
+ends at a port of the group, as route-7's timing lists them.
+The fabric inputs meet setup, and the least margin is 0.096 ns on the record
+stream's ready path (``rec_ready`` to ``u_record_fifo.rec_data[11]``), which
+is also the worst setup slack in lr.
+The block's worst setup slack is 0.051 ns in hr, inside the block (from
+``u_input_stage.u_gain_step.hold_count[2]`` back to itself).
+The scan ports meet setup, and the least margin is 0.289 ns at
+``scan_in[3]`` in hr at the slow corner.
 In hr and lr ``scan_out`` has no timed path, because ``scan_mode`` is held low
 and holds the outputs low.
-Hold is met at every port, and the block's worst hold slack is 0.032 ns at the
-fast corner.
-The recovery miss in mode shift (-0.638 ns at the slow corner) is on paths
-from ``rst_n`` and is not in the table.
+Hold is met at every port.
+Hold is met inside the block too, and the worst hold slack is 0.062 ns at
+the fast corner in every mode (``u_second_pass.raw_read_address[0]`` to the
+raw shot buffer macro's ``A_ADDR[0]``).
+Recovery from ``rst_n`` in mode shift is met, with 0.239 ns at the slow corner
+at worst, and is not in the table.
 
 Resets
 ======
@@ -570,7 +590,7 @@ that each chain ends on its own tree.
 The flops clocked by the ADC clocks and the first stage of every synchronizer,
 41 flops in all, are not scanned (specification, Scan).
 
-.. list-table:: Scan chains, route-3 (the flow's scan chain report, traced on route-3's netlist)
+.. list-table:: Scan chains, route-7 (the flow's scan chain report, traced on route-7's netlist)
    :header-rows: 1
    :widths: 15 20 65
 
@@ -633,23 +653,27 @@ The static IR-drop limit is 3% per rail (36 mV at 1.2 V), the block's share of
 the SoC's budget.
 The drop in the SoC's own grid adds to it.
 
-.. list-table:: Power figures, route-3
+.. list-table:: Power figures, route-7
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Static IR drop, ``VDD``, HR workload
-     - 2.50 mV (0.21%)
+     - 4.79 mV (0.40%)
    * - Static IR drop, ``VSS``, HR workload
-     - 2.25 mV (0.19%)
+     - 2.29 mV (0.19%)
    * - Power, HR workload
-     - 75.2 mW
+     - 75.3 mW
 
 The power is sign-off's figure for the bench's HR workload at the typical
 corner.
 Its switching activity comes from a run without cell delays, so glitch power
 is left out.
+The IR drop is sign-off's static figure, with ideal supplies at the 276
+``VDD`` and 253 ``VSS`` points above.
+The supply pins of the eight ``scan_out`` port buffers are connected after
+routing, so their current is counted.
 
 Open items
 ==========
@@ -658,6 +682,22 @@ The release carries the items that are still open when it is cut:
 
 * Every sign-off check that the release run misses stands in the sign-off
   pending list (``signoff/pending``), one row each with its figure.
+  The misses of route-7, in sign-off and in the project's own checks, are in
+  the table below.
 * Fixes that have not yet been through a routed run, and checks that have not
   run, are in the README, section Open items.
 * The estimates are those listed under Views.
+
+.. list-table:: Misses of route-7 (release 1.1)
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Item
+     - Figure
+     - Check
+   * - Capacitance
+     - 1 pin over at the slow corner in hr, lr and shift, ``u_record_fifo.mouth_data[26]$_DFF_PN0_/Q`` at 317.2 fF (limit 300 fF). Every slew limit and every other capacitance limit is met.
+     - sign-off electrical
+   * - Core clock low phase, routed netlist with SDF
+     - Shortest low phase 3.568 ns (slow) and 3.555 ns (fast) at ``scan_clock_observe``, and 3.512 and 3.541 ns at the core scan mux output, short of 3.571 ns. One of the two slow-corner seeds also reports ``afe_gain_step`` not low during ``rst_n``.
+     - ``make mode-switch-timed``

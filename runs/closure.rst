@@ -385,3 +385,21 @@ them after routing; on route-6's final database that left no supply pin on no
 net. The own clock report met its limits (core 2.532 ns of insertion and 0.374
 ns of skew at the slow corner), and the timed mode-switch test still misses
 (shortest low phase 3.560 ns at ``scan_clock_observe`` at the slow corner).
+
+route-7: release run rel-5
+==========================
+
+``make signoff`` in a clean clone of 59dd941, with the stages up to the first
+detailed routing taken from rel-4, whose inputs are the same in both commits.
+The routed repair ran with each pass's extraction in a session of its own and
+incremental routing: round 1 went from -1.70 ns (hr slow, flow constraints) to
+-0.33 ns after its routing, round 2 routed 2,466 nets and kept 48,731, and the
+routed repair took about 40 minutes in all. Excerpts are in route7.rst.
+Sign-off: setup +0.051 ns and hold +0.062 ns in every mode and corner,
+recovery and removal met, one capacitance pin over at the slow corner
+(``u_record_fifo.mouth_data[26]``, 317.2 fF against 300 fF), grid and IR drop
+met (0.40% on VDD, 0.19% on VSS), every other group passed except record and
+rebuilt (route-5's models in that checkout; route-7's are now committed and
+pass). The own checks pass except the timed mode switch (shortest low phase
+3.568 ns at ``scan_clock_observe`` at the slow corner, 3.555 ns at the fast
+corner).

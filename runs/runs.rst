@@ -284,3 +284,12 @@ Run table
      - 0 (router and DRC)
      - 775,103 um2 of cells, 67.04%, 48,993 cells
      - closure.rst, route6.rst
+   * - route-7 (rel-5)
+     - release 1.1: ``make signoff`` in a clean clone of 59dd941 with rel-4's stages up to the first detailed routing; incremental routed repair, GDS and a whole sign-off run
+     - +0.051 (hr slow)
+     - 0
+     - +0.062 (fast)
+     - 0 (rel-4's global routing)
+     - 0 (router and DRC)
+     - 773,834 um2 of cells, 66.97%, 48,831 cells
+     - closure.rst, route7.rst

@@ -14,62 +14,62 @@ The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
 what the SoC team needs to integrate it in `doc/integration.rst`.
 
-![Routed layout, route-5](runs/layout.png)
+![Routed layout, route-7](runs/layout.png)
 
 **Status: not signed off.** The block is signed off by the installed
-`signoff` command, and only `SIGNOFF PASS` counts. Release 1.0 is route-5,
-built by `make signoff` from a clean checkout of commit 6f58217 (run rel-3).
-Its sign-off run passes every group except slack, electrical and record,
-which stand in `signoff/pending` with their figures, and rebuilt, which
-compared route-4's timing models with the new ones; the models in `views/`
-were then replaced by route-5's (commit 84db284), and `signoff run --only
-rebuilt` on route-5 passes 7 of 7. Two own checks miss as well (clock
-insertion and skew, timed mode switch), listed in `signoff/pending`.
+`signoff` command, and only `SIGNOFF PASS` counts. Release 1.1 is route-7
+(run rel-5). Its sign-off run met setup (+0.051 ns) and hold (+0.062 ns) in
+every mode and corner and passed every group except these: electrical, with
+one capacitance pin 17 fF over its limit at the slow corner; record, which
+needs a passing run; and rebuilt, which compared route-5's timing models with
+the new ones. The models in `views/` were then replaced by route-7's (commit
+a7e2d94), and `signoff run --only rebuilt` on route-7 passes 7 of 7.
+One own check misses as well (the timed mode switch). Both misses are listed
+in `signoff/pending`.
 
-## Release 1.0
+## Release 1.1
 
 | Item | Value |
 |---|---|
-| Scripts and RTL | commit 6f58217 |
-| Run | rel-3, `make signoff` in a clean clone with an empty HOME, 8 threads, about 3.5 hours |
-| Views | `views/`, from rel-3 (commit 84db284) |
-| Verdict | SIGNOFF FAIL: slack, electrical and record open, rebuilt failed on the old models |
-| Own checks | 9 of 11 pass; clock report and timed mode switch miss |
+| Scripts and RTL | commit 59dd941 |
+| Run | rel-5: `make signoff` in a clean clone of 59dd941 with an empty HOME, 8 threads. The stages up to the first detailed routing were taken from rel-4 (a clean-checkout `make signoff` of 8535c9c), whose inputs are the same in both commits; the routed repair, fill, GDS, hand-off views, sign-off run and own checks ran in rel-5, in about 80 minutes |
+| Views | `views/`, from rel-5 (commit a7e2d94) |
+| Verdict | SIGNOFF FAIL: electrical and record open, rebuilt failed on the old models, and slack failed only on a pending row with nothing left under it (the row is now removed) |
+| Own checks | 10 of 11 pass; the timed mode switch misses |
 
-route-4 (see `runs/closure.rst`) had better setup (-0.495 ns), met hold and
-met the clock limits, but its first repair round ran with an older script, so
-no committed script rebuilds it; the release is the layout that the committed
-scripts build.
+Release 1.0 was route-5 (rel-3, commit 6f58217): setup -0.753 ns, hold
+-0.134 ns, 16 slew and 25 capacitance pins over. route-6 (rel-4, commit
+8535c9c) came between them. Their records are in `runs/closure.rst`.
 
 ## Results
 
-Figures are from route-5 (release run rel-3) unless the run column says
+Figures are from route-7 (release run rel-5) unless the run column says
 otherwise. The run records are in `runs/`, the closure of route-1's misses
 in `runs/closure.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Logic cells (buffers and ties aside) | about 31,000 (estimate) | 38,743 (49,029 at synthesis with buffers, 8 taps) | `signoff` size check |
-| Cells placed and routed, all | 62,000 ceiling | 49,321 | route-5 |
+| Cells placed and routed, all | 62,000 ceiling | 48,831 | route-7 |
 | Die area, aspect | 2,071,000 um2, 1.485 to 1.515 | 2,070,201 um2 (1,755.36 x 1,179.36 um), 1.488 | `signoff` goals |
-| Utilization at floorplan, final | 56%, about 70% (ceiling 80%) | 56.50%, 67.16% | `make utilization` |
+| Utilization at floorplan, final | 56%, about 70% (ceiling 80%) | 56.50%, 66.97% | `make utilization` |
 | Throughput, HR and LR | 560 MS/s, 400 MS/s | 560 MS/s, 400 MS/s | `signoff` goals |
 | Gain-step latency | 8 core cycles | 2 cycles | `signoff` goals |
 | Core clock phase over 100 switches (RTL) | 3.571 ns | 3.571 ns at `scan_clock_observe` | bench `mode_switch` |
-| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.539 ns (slow), 3.545 ns (fast) at `scan_clock_observe` (miss); high 3.603, 3.597 ns | `make mode-switch-timed` |
-| Core tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 2.772 ns (hr), 0.658 ns (miss); route-4 2.518, 0.377 ns | `make clock-report`, sign-off's extraction |
-| fab_clk tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 1.205 ns, 0.122 ns | `make clock-report` |
-| Global routing overflow | 0, without `-allow_congestion` | 0 | route-5 |
+| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.568 ns (slow), 3.555 ns (fast) at `scan_clock_observe`, 3.512 and 3.541 ns at the core scan mux output (miss) | `make mode-switch-timed` |
+| Core tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 2.506 ns (hr), 0.325 ns | `make clock-report`, sign-off's extraction |
+| fab_clk tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 1.206 ns, 0.125 ns | `make clock-report` |
+| Global routing overflow | 0, without `-allow_congestion` | 0 | route-6's global routing, which route-7 took over |
 | Router violations, DRC | 0 | 0 | `signoff` routing, drc |
-| Setup, slow corner | no miss | -0.753 ns in hr (20 endpoints) and lr (5) (miss); route-4 -0.495 ns | `signoff` slack |
-| Hold, every mode and corner | no miss | -0.134 ns at fast (11 endpoints) (miss); route-4 met | `signoff` slack |
-| Slew and capacitance | no miss | 16 slew and 25 capacitance pins over at the slow corner (miss); route-4 24 and 43 | `signoff` electrical |
-| Power, HR workload | (reported) | 75.4 mW | `signoff` power |
-| Static IR drop per rail | 3% | 0.23% (2.76 mV) | `signoff` ir |
+| Setup, every mode, slow corner | no miss | +0.051 ns | `signoff` slack |
+| Hold, every mode and corner | no miss | +0.062 ns | `signoff` slack |
+| Slew and capacitance | no miss | every slew met; 1 capacitance pin over at the slow corner, 317.2 fF against 300 fF (miss) | `signoff` electrical |
+| Power, HR workload | (reported) | 75.3 mW | `signoff` power |
+| Static IR drop per rail | 3% | 0.40% (4.79 mV) on VDD, 0.19% (2.29 mV) on VSS | `signoff` ir |
 | Template read paths (review R7), slow corner, hr | no miss | +0.267 ns worst of 96 | STA on route-3 with sign-off's SPEF |
 | LVS, antennas, grid, gate-level runs, clocks, crossings, equivalence, macros | pass | pass | `signoff` |
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% (one exclusion) | `signoff` coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff` mutants (also mut-1 to mut-4) |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff` mutants |
 | Scan shift through every chain, final netlist | every chain shifts | pass | `make scan-test` |
 | Hand-off timing models against the block's STA | 20 ps or 1% | pass | `make handoff-check` |
 
@@ -128,34 +128,34 @@ insertion and skew with sign-off's extraction, utilization, scan shift on the
 final netlist, the hand-off model check, the timed mode-switch test, the
 four-state test and the floorplan check), each with its test on a spoiled
 input.
-It took about 3.5 hours on 8 cores for rel-3.
+It took about 3.5 hours on 8 cores for rel-3 and 2 hours 20 minutes for
+rel-4, whose routed repair still routed every signal net again after each
+round; rel-5 ran the incremental routed repair of 59dd941 in about 40 minutes.
 
 ## Open items
 
 Items that `signoff` judged and missed stand in `signoff/pending`, one row
 each, with the figure.
 
-- Setup and hold after routing, route-5: setup -0.753 ns at the slow corner
-  (`rec_ready` to the record FIFO), hold -0.134 ns at the fast corner (the
-  template macro's address). The routed repair meets every pass on its own
-  extraction (round 2: +0.15, +0.19, +0.32 ns setup, +0.07 ns hold), but each
-  round routes every signal net again, because the detailed router stops on
-  its own wires (DRT-1010, non-orthogonal patches at macro pins), and the
-  routing moves slack by up to 1.5 ns on nets that the passes buffered.
-- Slew and capacitance at the slow corner: 16 and 25 pins, worst 2.95 ns and
-  455.8 fF, and the template and FIFO macros' clock pin slew at the typical
-  and fast corners. The eight `scan_out` ports still have no port buffer:
-  global placement's `remove_buffers` takes out the buffers that the stitch
-  adds (making them dont_touch in the stitch is the fix, not yet in the scripts since no flow run has tried it).
-- Core clock tree at the slow corner: 2.772 ns of insertion and 0.658 ns of
-  skew (limits 2.7 and 0.6), latest sink a record FIFO pin flop.
+- Capacitance at the slow corner, route-7: one pin over,
+  `u_record_fifo.mouth_data[26]` driving 317.2 fF (limit 300 fF), in hr, lr
+  and shift. Every slew limit and every other capacitance limit is met.
+- `record`: no `runs/signoff.csv` row until a run passes.
 - The timed mode-switch test: no switch cuts a phase and all 3,150 beats
   arrive at both corners, but the clock path's fall delays exceed its rise
   delays, so every low phase, settled or at a switch, is short of 3.571 ns
-  (3.539 ns slow, 3.545 ns fast at `scan_clock_observe`). The target,
-  phrased for ADC clocks of exactly 50%, does not allow for this distortion.
+  (3.568 ns slow, 3.555 ns fast at `scan_clock_observe`; 3.512 and 3.541 ns
+  at the core scan mux output). The target, phrased for ADC clocks of exactly
+  50%, does not allow for this distortion. One of the two slow-corner seeds
+  also reports `afe_gain_step` not low at 4.919 ns, during `rst_n`, in route-5,
+  route-6 and route-7 alike; its cause is not yet traced.
+- The release run took its stages up to the first detailed routing from
+  rel-4 instead of running them again; a whole `make signoff` from a clean
+  checkout of 59dd941 or later has not run yet.
+- The routed repair reroutes every net whose wires have an extension point
+  (about 2,400 nets) in each round, since the detailed
+  router misreads those wires (DRT-1010) when it keeps them.
 - With a random start state (`+verilator+rand+reset+2`, seed 4), the bench's
   reset runs fail on unchanged RTL: a reset synchronizer output that starts
   at 0 never sees a falling edge, so the core registers behind it keep their
   random values. No random-start run is in the bench.
-- `record`: no `runs/signoff.csv` row until a run passes.

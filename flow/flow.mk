@@ -185,8 +185,32 @@ $(FLOW_RESULTS)/5_2_round1.odb: flow/scripts/route_repair.tcl flow/scripts/route
 	test -f $(FLOW_RESULTS)/5_2_route_unrepaired.odb || cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_unrepaired.odb
 	$(call ROUTE_REPAIR_ROUND,$(FLOW_RESULTS)/5_2_route_unrepaired.odb,$@,round1)
 
-$(FLOW_RESULTS)/5_2_route_repaired.odb: $(FLOW_RESULTS)/5_2_round1.odb
+$(FLOW_RESULTS)/5_2_round2.odb: $(FLOW_RESULTS)/5_2_round1.odb
 	$(call ROUTE_REPAIR_ROUND,$<,$@,round2)
+
+# Capacitance ECO after the rounds: drivers within ROUTE_ECO_CAP_MARGIN percent of their limit, on an extraction of
+# the second round's routing, get the next drive strength, and their nets are routed again. On route-7's routed
+# database (trial eco-cap-1) this extraction put u_record_fifo.mouth_data[26] at 317.2 fF, as sign-off's did (limit
+# 300 fF), and two more drivers within 10% of theirs.
+ROUTE_ECO_CAP_MARGIN ?= 10
+$(FLOW_RESULTS)/5_2_route_repaired.odb: $(FLOW_RESULTS)/5_2_round2.odb flow/scripts/route_eco.tcl
+	IN_DB=$< CORNER=slow REPAIR=eco SPEF=$(FLOW_RESULTS)/5_2_eco.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -no_init -threads 8 -exit flow/scripts/route_extract.tcl > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_eco_extract.log 2>&1
+	IN_DB=$< OUT_DB=$(FLOW_RESULTS)/5_2_eco.odb SDC=$(CURDIR)/flow/sdc/purcell_edp_flow.sdc SPEF=$(FLOW_RESULTS)/5_2_eco.spef \
+	  LIB_FILES_CORNER="$(call ORFS_VALUE,SLOW_LIB_FILES)" DONT_USE_CELLS="$(call ORFS_VALUE,DONT_USE_CELLS)" \
+	  CAP_MARGIN=$(ROUTE_ECO_CAP_MARGIN) TOUCHED=$(FLOW_RESULTS)/5_2_eco_touched.txt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  openroad -no_init -threads 8 -exit flow/scripts/route_eco.tcl > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_eco.log 2>&1
+	grep "^route_eco" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_eco.log
+	if [ -s $(FLOW_RESULTS)/5_2_eco_touched.txt ]; then \
+	  IN_DB=$(FLOW_RESULTS)/5_2_eco.odb OUT_DB=$@ TOUCHED=$(FLOW_RESULTS)/5_2_eco_touched.txt GUIDE_DB=$< \
+	    FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DETAILED_ROUTE_END_ITERATION=20 \
+	    REPORT_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/purcell_edp/$(FLOW_VARIANT) \
+	    openroad -no_init -threads 8 -exit flow/scripts/route_repair_route.tcl > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_eco_route.log 2>&1; \
+	  grep "^route_repair_route\|Number of violations" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_eco_route.log | tail -3; \
+	else \
+	  cp $< $@; \
+	fi
 	cp $@ $(FLOW_RESULTS)/5_2_route.odb
 
 # The whole layout: tree, repair passes, routing, repair on the routed design, fill and GDS

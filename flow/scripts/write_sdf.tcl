@@ -52,6 +52,29 @@ if {[llength $loaded] > 0} {
   exit 1
 }
 
+# Asynchronous reset arcs: without this setting all 5,501 reset arcs of route-7's slow SDF were written with zero
+# delay, and the timed run saw rst_n reach afe_gain_step in 4.96 ns against 6.07 ns in OpenSTA at the slow corner
+set sta_preset_clear_arcs_enabled 1
+
 # The mode's case analysis removes no arc: on route-1 the SDF of hr was the same with and without it
 write_sdf -divider . -digits 4 -no_timestamp $::env(SDF_OUT)
+
+# Reset arcs with zero delay
+set channel [open $::env(SDF_OUT)]
+set zero 0
+set arcs 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {IOPATH\s+\(?(?:negedge\s+|posedge\s+)?(RESET_B|SET_B)\)?\s+\S+\s+(.*)$} $line -> pin delays]} {
+    incr arcs
+    if {![regexp {[1-9]} $delays]} {
+      incr zero
+    }
+  }
+}
+close $channel
+puts "write_sdf: $arcs reset and set arcs, $zero of them with zero delay"
+if {$arcs == 0 || $zero > 0} {
+  puts "write_sdf: reset and set arcs must be present and have delays"
+  exit 1
+}
 puts "write_sdf: wrote $::env(SDF_OUT)"

@@ -403,3 +403,57 @@ rebuilt (route-5's models in that checkout; route-7's are now committed and
 pass). The own checks pass except the timed mode switch (shortest low phase
 3.568 ns at ``scan_clock_observe`` at the slow corner, 3.555 ns at the fast
 corner).
+
+Trial eco-cap-1: capacitance ECO on route-7's database
+======================================================
+
+route-7's last electrical miss, ``u_record_fifo.mouth_data[26]`` at 317.2 fF
+against 300 fF, sat on a net that the second round's repair_design pass had
+measured at 296 fF of wire with the antenna diodes disconnected, over its 25%
+margin; the pass left it as it was, and why is not traced. Commit 9282d8e adds
+a stage after the two rounds (``route_eco.tcl``): on the flow's slow
+extraction of the routed database, with the diodes connected, every driver
+within 10% of its Liberty capacitance limit gets the next drive strength of
+its function, only the swapped cells are legalized, and their nets are routed
+again with every other wire kept.
+
+On route-7's routed database the extraction put ``mouth_data[26]`` at
+317.2 fF, as sign-off's had, and found two more drivers within the margin:
+
+.. code-block:: text
+
+   route_eco: place14776/X (sg13g2_buf_1) 270.7 fF, limit 300.0 fF -> sg13g2_buf_2
+   route_eco: u_record_fifo.mouth_data\[26\]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1) 317.2 fF, limit 300.0 fF -> sg13g2_sdfrbpq_2
+   route_eco: u_second_pass.filter_pair_data\[48\]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1) 276.7 fF, limit 300.0 fF -> sg13g2_sdfrbpq_2
+   route_eco: 46017 driver pins checked, 3 to swap, CAP_MARGIN 10%
+   route_eco: 3 cells swapped, 14 nets to route again
+
+The routing stage routed the 14 nets and the 2,398 nets with extension
+points, kept 48,785, and ended with 0 violations. Fill, GDS, sign-off's
+extraction, the hand-off views and a whole ``signoff run`` followed (commit
+9282d8e, in a copy of rel-5's build). Every slew and capacitance limit was
+met in every mode and corner; setup +0.038 ns (hr, slow) and hold +0.061 ns
+(fast). The verdict was SIGNOFF FAIL only on the electrical row that no
+longer had a miss under it, on rebuilt (route-7's models against the new
+ones), and record open. The models in ``views/`` are eco-cap-1's from commit
+c485480.
+
+Reset arcs in the timed mode-switch SDF
+=======================================
+
+One slow-corner seed of the timed mode-switch test has reported
+``afe_gain_step`` not low at 4.919 ns, during ``rst_n``, since route-5. A
+trace on route-7's netlist found ``rst_n`` falling at 2.115 ns, the checked
+ADC clock edge at 4.919 ns, and the output unknown from time 0 until 7.077 ns,
+when the reset reached it through the core reset synchronizer's reset pin, its
+output gate and an eight-stage reset buffer tree. OpenSTA puts that path at
+6.065 ns at the slow corner and 2.346 ns at the fast corner, with sign-off's
+extraction. The output is cleared asynchronously, as the RTL describes; the
+bench checks it from the instant ``rst_n`` falls and allows the reset no
+propagation time. The miss stays listed.
+
+The same trace found every reset arc of the SDF at zero delay, so the timed
+runs saw the reset 1.1 ns sooner than OpenSTA does. Commit 56d1499 writes the
+reset and set arcs with their delays and stops when one is zero or none is
+present; the check failed on route-7's database with the old setting (5,501
+of 5,501 arcs at zero) and passes with the new one.

@@ -293,3 +293,12 @@ Run table
      - 0 (router and DRC)
      - 773,834 um2 of cells, 66.97%, 48,831 cells
      - closure.rst, route7.rst
+   * - eco-cap-1
+     - trial: route-7's routed database with the capacitance ECO of 9282d8e (3 drivers upsized, 14 nets routed again), fill, GDS and a whole sign-off run
+     - +0.038 (hr slow)
+     - 0
+     - +0.061 (fast)
+     - 0 (rel-4's global routing)
+     - 0 (router and DRC)
+     - 773,862 um2 of cells, 66.97%, 48,835 cells
+     - closure.rst

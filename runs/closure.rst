@@ -293,7 +293,10 @@ run beside it (commit a58798e).
 Record
 ======
 
-No run has passed, so ``runs/signoff.csv`` has no row yet.
+``runs/signoff.csv`` was written by ``signoff run --record`` on trial
+eco-cap-1's database (SIGNOFF PASS, 30 groups passed, record not compared
+while it was written); route-8's run then compared its figures with it and
+passed the record group, 19 of 19.
 
 route-5: release run rel-3
 ==========================
@@ -457,3 +460,20 @@ runs saw the reset 1.1 ns sooner than OpenSTA does. Commit 56d1499 writes the
 reset and set arcs with their delays and stops when one is zero or none is
 present; the check failed on route-7's database with the old setting (5,501
 of 5,501 arcs at zero) and passes with the new one.
+
+route-8: release run rel-7
+==========================
+
+``make signoff`` in a clean clone of 9282d8e with an empty HOME, every stage
+from synthesis on, in 3 hours 7 minutes beside other runs; before the sign-off
+steps, the checkout was moved to 32ce22a (views, pending rows, record, the
+SDF writer), with no layout input changed. The databases equal route-7's up to
+the end of the second round of the routed repair, and the ECO's output equals
+eco-cap-1's. Excerpts are in route8.rst. Sign-off: SIGNOFF PASS, 31 groups
+passed (record among them); setup +0.038 ns (hr) and +0.095 ns (lr) at the
+slow corner, hold +0.061 ns at the fast corner, every slew and capacitance
+limit met, IR drop 0.40% on VDD and 0.19% on VSS, 75.26 mW. The own checks
+pass except the timed mode switch, whose figures are eco-cap-1's: low phase
+3.568 ns (slow) and 3.555 ns (fast) at ``scan_clock_observe``, and the
+``afe_gain_step`` report of one slow-corner seed, now with the reset arcs in
+the SDF.

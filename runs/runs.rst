@@ -302,3 +302,12 @@ Run table
      - 0 (router and DRC)
      - 773,862 um2 of cells, 66.97%, 48,835 cells
      - closure.rst
+   * - route-8 (rel-7)
+     - release 1.2: ``make signoff`` from a clean clone of 9282d8e, every stage, with the capacitance ECO; SIGNOFF PASS
+     - +0.038 (hr slow)
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (router and DRC)
+     - 773,862 um2 of cells, 66.97%, 48,835 cells
+     - closure.rst, route8.rst

@@ -14,43 +14,47 @@ The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
 what the SoC team needs to integrate it in `doc/integration.rst`.
 
-![Routed layout, route-7](runs/layout.png)
+![Routed layout, route-8](runs/layout.png)
 
-**Status: not signed off.** The block is signed off by the installed
-`signoff` command, and only `SIGNOFF PASS` counts. Release 1.1 is route-7
-(run rel-5). Its sign-off run met setup (+0.051 ns) and hold (+0.062 ns) in
-every mode and corner and passed every group except these: electrical, with
-one capacitance pin 17 fF over its limit at the slow corner; record, which
-needs a passing run; and rebuilt, which compared route-5's timing models with
-the new ones. The models in `views/` were then replaced by route-7's (commit
-a7e2d94), and `signoff run --only rebuilt` on route-7 passes 7 of 7.
-One own check misses as well (the timed mode switch). Both misses are listed
-in `signoff/pending`.
+**Status: SIGNOFF PASS; the timed mode-switch test still misses.** The
+block is signed off by the installed `signoff` command, and only
+`SIGNOFF PASS` counts. Release 1.2 is route-8 (run rel-7). Its routed
+database passed a whole `signoff run` with `SIGNOFF PASS` in hr, lr and
+shift: 31 groups passed, and frozen, levels and faults had nothing to judge.
+The statement of work also accepts the block only with a clean mode-switch
+test, and the project's timed run of it on the routed netlist misses: every
+low phase of the core clock, with or without a switch, is short of 3.571 ns,
+by 3 to 16 ps at `scan_clock_observe` and 30 to 59 ps at the core scan mux
+output, which is the clock path's rise/fall difference. The miss is listed in
+`signoff/pending` and under Open items.
 
-## Release 1.1
+## Release 1.2
 
 | Item | Value |
 |---|---|
-| Scripts and RTL | commit 59dd941 |
-| Run | rel-5: `make signoff` in a clean clone of 59dd941 with an empty HOME, 8 threads. The stages up to the first detailed routing were taken from rel-4 (a clean-checkout `make signoff` of 8535c9c), whose inputs are the same in both commits; the routed repair, fill, GDS, hand-off views, sign-off run and own checks ran in rel-5, in about 80 minutes |
-| Views | `views/`, from rel-5 (commit a7e2d94) |
-| Verdict | SIGNOFF FAIL: electrical and record open, rebuilt failed on the old models, and slack failed only on a pending row with nothing left under it (the row is now removed) |
-| Own checks | 10 of 11 pass; the timed mode switch misses |
+| Layout | commit 9282d8e: `make signoff` in a clean clone with an empty HOME, 8 threads (run rel-7), every stage from synthesis on. Its routed database equals, bit for bit, that of trial eco-cap-1 (route-7's database with the same capacitance ECO) |
+| Sign-off inputs | commit 32ce22a: before the sign-off steps read them, the checkout was moved to this commit, which adds the timing models in `views/` (equal to the ones that rel-7 built), `signoff/pending`, `runs/signoff.csv` and the timed test's SDF writer; no layout input changed |
+| Record | `runs/signoff.csv`, written by `signoff run --record` on eco-cap-1's database (SIGNOFF PASS, 30 groups passed) |
+| Views | `views/`, from eco-cap-1 and rel-7 (identical) |
+| Verdict | SIGNOFF PASS: 31 passed, record among them; not applicable: frozen, levels, faults |
+| Own checks | 10 of 11 pass; the timed mode switch misses (see Open items) |
 
+Release 1.1 was route-7 (rel-5, commit 59dd941): one capacitance pin over.
 Release 1.0 was route-5 (rel-3, commit 6f58217): setup -0.753 ns, hold
--0.134 ns, 16 slew and 25 capacitance pins over. route-6 (rel-4, commit
-8535c9c) came between them. Their records are in `runs/closure.rst`.
+-0.134 ns, 16 slew and 25 capacitance pins over. Their records are in
+`runs/closure.rst`.
 
 ## Results
 
-Figures are from route-7 (release run rel-5) unless the run column says
-otherwise. The run records are in `runs/`, the closure of route-1's misses
+Figures are from route-8 (release run rel-7) unless the run column says
+otherwise; sign-off figures are the same in eco-cap-1's record run, on the same
+database. The run records are in `runs/`, the closure of route-1's misses
 in `runs/closure.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Logic cells (buffers and ties aside) | about 31,000 (estimate) | 38,743 (49,029 at synthesis with buffers, 8 taps) | `signoff` size check |
-| Cells placed and routed, all | 62,000 ceiling | 48,831 | route-7 |
+| Cells placed and routed, all | 62,000 ceiling | 48,835 | route-8 |
 | Die area, aspect | 2,071,000 um2, 1.485 to 1.515 | 2,070,201 um2 (1,755.36 x 1,179.36 um), 1.488 | `signoff` goals |
 | Utilization at floorplan, final | 56%, about 70% (ceiling 80%) | 56.50%, 66.97% | `make utilization` |
 | Throughput, HR and LR | 560 MS/s, 400 MS/s | 560 MS/s, 400 MS/s | `signoff` goals |
@@ -58,12 +62,12 @@ in `runs/closure.rst`.
 | Core clock phase over 100 switches (RTL) | 3.571 ns | 3.571 ns at `scan_clock_observe` | bench `mode_switch` |
 | Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.568 ns (slow), 3.555 ns (fast) at `scan_clock_observe`, 3.512 and 3.541 ns at the core scan mux output (miss) | `make mode-switch-timed` |
 | Core tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 2.506 ns (hr), 0.325 ns | `make clock-report`, sign-off's extraction |
-| fab_clk tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 1.206 ns, 0.125 ns | `make clock-report` |
-| Global routing overflow | 0, without `-allow_congestion` | 0 | route-6's global routing, which route-7 took over |
+| fab_clk tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 1.214 ns, 0.133 ns | `make clock-report` |
+| Global routing overflow | 0, without `-allow_congestion` | 0 | route-8's global routing (the same as route-6's) |
 | Router violations, DRC | 0 | 0 | `signoff` routing, drc |
-| Setup, every mode, slow corner | no miss | +0.051 ns | `signoff` slack |
-| Hold, every mode and corner | no miss | +0.062 ns | `signoff` slack |
-| Slew and capacitance | no miss | every slew met; 1 capacitance pin over at the slow corner, 317.2 fF against 300 fF (miss) | `signoff` electrical |
+| Setup, every mode, slow corner | no miss | +0.038 ns (hr), +0.095 ns (lr) | `signoff` slack |
+| Hold, every mode and corner | no miss | +0.061 ns | `signoff` slack |
+| Slew and capacitance | no miss | every limit met; closest: the raw buffer macro's A_DOUT[3] at 63.94 fF against 64 fF (slow) | `signoff` electrical |
 | Power, HR workload | (reported) | 75.3 mW | `signoff` power |
 | Static IR drop per rail | 3% | 0.40% (4.79 mV) on VDD, 0.19% (2.29 mV) on VSS | `signoff` ir |
 | Template read paths (review R7), slow corner, hr | no miss | +0.267 ns worst of 96 | STA on route-3 with sign-off's SPEF |
@@ -130,31 +134,33 @@ four-state test and the floorplan check), each with its test on a spoiled
 input.
 It took about 3.5 hours on 8 cores for rel-3 and 2 hours 20 minutes for
 rel-4, whose routed repair still routed every signal net again after each
-round; rel-5 ran the incremental routed repair of 59dd941 in about 40 minutes.
+round. rel-7, with the incremental routed repair and the capacitance ECO,
+took 3 hours 7 minutes, sharing the machine with other runs.
 
 ## Open items
 
 Items that `signoff` judged and missed stand in `signoff/pending`, one row
-each, with the figure.
+each, with the figure; after route-8 only the project's own timed
+mode-switch test is there.
 
-- Capacitance at the slow corner, route-7: one pin over,
-  `u_record_fifo.mouth_data[26]` driving 317.2 fF (limit 300 fF), in hr, lr
-  and shift. Every slew limit and every other capacitance limit is met.
-- `record`: no `runs/signoff.csv` row until a run passes.
-- The timed mode-switch test: no switch cuts a phase and all 3,150 beats
-  arrive at both corners, but the clock path's fall delays exceed its rise
-  delays, so every low phase, settled or at a switch, is short of 3.571 ns
-  (3.568 ns slow, 3.555 ns fast at `scan_clock_observe`; 3.512 and 3.541 ns
-  at the core scan mux output). The target, phrased for ADC clocks of exactly
-  50%, does not allow for this distortion. One of the two slow-corner seeds
-  also reports `afe_gain_step` not low at 4.919 ns, during `rst_n`, in route-5,
-  route-6 and route-7 alike; its cause is not yet traced.
-- The release run took its stages up to the first detailed routing from
-  rel-4 instead of running them again; a whole `make signoff` from a clean
-  checkout of 59dd941 or later has not run yet.
+- The timed mode-switch test (route-8, and trial eco-cap-1 on the same
+  database): no switch cuts a phase and all 3,150 beats arrive at both
+  corners, but the clock path's fall delays exceed its rise delays, so every
+  low phase, settled or at a switch, is short of 3.571 ns (3.568 ns slow,
+  3.555 ns fast at `scan_clock_observe`; 3.512 and 3.541 ns at the core scan
+  mux output). The target, phrased for ADC clocks of exactly 50%, does not
+  allow for this distortion.
+- In the same test, one of the two slow-corner seeds reports `afe_gain_step`
+  not low at 4.919 ns, 2.80 ns after `rst_n` fell. The output is cleared
+  asynchronously, through the core reset synchronizer's reset pin and the
+  reset buffer tree, which take 6.07 ns at the slow corner (OpenSTA on
+  route-7's routed database); the bench allows the reset no propagation time.
 - The routed repair reroutes every net whose wires have an extension point
-  (about 2,400 nets) in each round, since the detailed
-  router misreads those wires (DRT-1010) when it keeps them.
+  (about 2,400 nets) in each round and in the ECO, since the detailed router
+  misreads those wires (DRT-1010) when it keeps them.
+- The capacitance ECO sizes standard cells only; a macro output near its
+  limit (the raw buffer's A_DOUT[3], 63.94 fF against 64 fF at the slow
+  corner) is left to the rounds' repair.
 - With a random start state (`+verilator+rand+reset+2`, seed 4), the bench's
   reset runs fail on unchanged RTL: a reset synchronizer output that starts
   at 0 never sees a falling edge, so the core registers behind it keep their

@@ -12,28 +12,50 @@ SRAM macros inside.
 Its function, ports and registers are in the Purcell-EDP specification and the
 Purcell-EDP interface.
 
-The block is not signed off.
-Release 1.1 is route-7, built by ``make signoff`` from a clean checkout of
-commit 59dd941 (run rel-5), and it replaces release 1.0 (route-5, run rel-3).
-The stages up to the first detailed routing were taken from route-6's build,
-because their inputs are the same in both commits, and the routed repair
-onward was run anew.
-The committed timing models are route-7's.
-Route-7's sign-off run ends in SIGNOFF FAIL, with electrical and record open
-and slack and rebuilt failed.
-The slack group fails only on the slack row that the run's checkout still
-held in the pending list, and no mode or corner misses setup or hold.
-Its main figures are these.
+Sign-off passes (SIGNOFF PASS in hr, lr and shift). The statement of work
+also asks for a clean mode-switch test, and the project's timed run of it on
+the routed netlist still misses (section Open items), so the block is not yet
+accepted.
+Release 1.2 is route-8, built by ``make signoff`` from a clean checkout of
+commit 9282d8e (run rel-7), and it replaces release 1.1 (route-7, run rel-5).
+Its layout is route-7's, rebuilt, with a capacitance ECO after the routed
+repair rounds (``flow/scripts/route_eco.tcl``).
+The ECO gave three drivers the next drive strength, the flops
+``u_record_fifo.mouth_data[26]`` and ``u_second_pass.filter_pair_data[48]``
+(``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``) and the buffer ``place14776``
+(``sg13g2_buf_1`` to ``sg13g2_buf_2``).
+Their 14 nets were routed again together with the 2,398 nets that had wire
+extension points, and the other 48,785 nets kept their routes.
+Up to the ECO the clean run reproduced route-7's databases bit for bit.
+Before the sign-off steps read them, the checkout was moved to commit 32ce22a,
+which changes no layout input.
+It brings the committed timing models, the pending list with only the timed
+mode-switch row left, the sign-off record (``runs/signoff.csv``) and the
+timed SDF writer.
+
+Trial eco-cap-1 ran the same ECO on the same routed database, and rel-7's
+final database, netlist and timing models are identical to eco-cap-1's.
+Sign-off's record run of eco-cap-1 ends in SIGNOFF PASS, with 30 groups
+passed, and it wrote ``runs/signoff.csv``.
+
+rel-7's own sign-off run ends in SIGNOFF PASS as well, with 31 groups passed,
+the record among them (19 of 19 figures within 2% of ``runs/signoff.csv``).
+
+The main figures of route-8 are these.
 The core tree has 2.506 ns of insertion and 0.325 ns of skew at the slow
-corner (hr), and ``fab_clk`` 1.206 and 0.125 ns, so both trees are within the
-2.7 and 0.6 ns limits.
-Setup is met with 0.051 ns at the slow corner (hr), and hold with 0.062 ns at
-the fast corner.
+corner (hr), and ``fab_clk`` 1.214 and 0.133 ns, so both trees are within the
+2.7 and 0.6 ns limits (rel-7's clock report).
+Setup is met with 0.038 ns at the slow corner (hr), and hold with 0.061 ns at
+the fast corner (rel-7's sign-off timing).
+Every slew and capacitance limit is met in every mode and corner (rel-7's
+sign-off electrical check).
 In the timed mode-switch test the shortest low phase of the core clock at
 ``scan_clock_observe`` is 3.568 ns at the slow corner and 3.555 ns at the fast
-corner, short of 3.571 ns.
-The run figures below come from route-7, and every table that holds such
-figures names its run in its title.
+corner, short of 3.571 ns (eco-cap-1's timed run, and rel-7's own run of the
+test gives the same figures).
+The run figures below come from route-8's reports in rel-7, and eco-cap-1's
+reports of the identical database give the same values.
+Every table that holds such figures names its run in its title.
 
 Views
 =====
@@ -42,10 +64,11 @@ Views
 ``make -j2 handoff``, which writes the views into ``build/handoff/``.
 The abstract and the timing models are also committed under ``views/``, and
 sign-off compares those copies with a fresh build.
-The committed copies are route-7's.
-Route-7's sign-off run compared the fresh views with the route-5 copies that
-its checkout held, so its rebuilt check failed on the six timing models,
-while the abstract was equal.
+The committed copies are route-8's, written by trial eco-cap-1 (commit
+c485480).
+The six timing models and the abstract that rel-7 built are identical to
+them, and rel-7's rebuilt check passed 7 of 7.
+The abstract is the same file as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +118,7 @@ Some of what these views carry is an estimate or leaves work to the SoC:
   SDC.
 * ``make handoff-check`` compares the hr models at the slow and fast corners
   with the block's own timing at the ports.
-  On route-7 they agree within 0.004 ns (clock-to-output of
+  On route-8 (rel-7) they agree within 0.004 ns (clock-to-output of
   ``reg_rdata[27]`` at slow), and setup and hold agree within 0.0001 ns.
   The lr and typical models have not been compared.
 
@@ -112,7 +135,7 @@ where the record FIFO's channel opens), and the pin placer sets each pin
 inside its region.
 The exact positions are therefore those of the release's LEF.
 
-.. list-table:: Pin map, route-7 (positions from the abstract)
+.. list-table:: Pin map, route-8 (positions from the abstract of rel-7)
    :header-rows: 1
    :widths: 10 12 43 35
 
@@ -254,7 +277,7 @@ its own fabric registers by that mean, at each corner.
 The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree, and
 0.5 ns for a port register's offset from the mean.
 
-.. list-table:: Core tree, route-7 (5,122 sinks)
+.. list-table:: Core tree, route-8 (rel-7's clock report and clocks check, 5,122 sinks)
    :header-rows: 1
    :widths: 8 11 13 13 11 20 24
 
@@ -267,11 +290,11 @@ The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree, and
      - Largest offset from the mean (ns)
    * - hr
      - slow
-     - 2.181
+     - 2.182
      - 2.506
      - 0.325
      - 2.224
-     - 0.081
+     - 0.082
    * - hr
      - typical
      - 1.383
@@ -282,8 +305,8 @@ The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree, and
    * - hr
      - fast
      - 0.931
-     - 1.130
-     - 0.199
+     - 1.131
+     - 0.200
      - 0.972
      - 0.058
    * - lr
@@ -292,23 +315,23 @@ The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree, and
      - 2.464
      - 0.325
      - 2.184
-     - 0.081
+     - 0.082
    * - lr
      - typical
      - 1.355
-     - 1.601
+     - 1.602
      - 0.247
      - 1.397
      - 0.068
    * - lr
      - fast
      - 0.907
-     - 1.106
-     - 0.199
+     - 1.107
+     - 0.200
      - 0.949
      - 0.058
 
-.. list-table:: fab_clk tree, route-7, the same in hr and lr (378 sinks)
+.. list-table:: fab_clk tree, route-8 (rel-7's clock report and clocks check), the same in hr and lr (378 sinks)
    :header-rows: 1
    :widths: 11 15 15 13 22 24
 
@@ -319,27 +342,27 @@ The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree, and
      - Mean at port registers (ns)
      - Largest offset from the mean (ns)
    * - slow
-     - 1.082
-     - 1.206
-     - 0.125
+     - 1.081
+     - 1.214
+     - 0.133
      - 1.045
      - 0.018
    * - typical
      - 0.679
-     - 0.765
-     - 0.086
+     - 0.772
+     - 0.093
      - 0.662
      - 0.017
    * - fast
-     - 0.450
-     - 0.520
-     - 0.070
+     - 0.449
+     - 0.526
+     - 0.077
      - 0.443
      - 0.016
 
-The earliest and latest sinks and the skew come from ``make clock-report`` on
-route-7 with sign-off's extraction of each corner, and the mean and the offset
-from sign-off's clocks check of route-7.
+The earliest and latest sinks and the skew come from ``make clock-report`` in
+rel-7, with rel-7's sign-off extraction of each corner, and the mean and the
+offset from sign-off's clocks check in rel-7.
 Both count from the clock pin to the rising edge at a register clock pin, in
 the mode's SDC.
 The clock report takes the late arrival, which carries the SDC's 5% late
@@ -464,7 +487,7 @@ The hand-off SDC gives each mean-arrival budget against the clock pin of one
 block register, the one nearest the mean at every corner
 (``-reference_pin``), so any timer reads it as plain SDC.
 
-.. list-table:: Worst port slack, route-7 (sign-off's timing, setup at the slow corner and hold at the fast corner)
+.. list-table:: Worst port slack, route-8 (sign-off's timing of rel-7, setup at the slow corner and hold at the fast corner)
    :header-rows: 1
    :widths: 30 12 29 29
 
@@ -482,16 +505,16 @@ block register, the one nearest the mean at every corner
      - 1.095
    * - ``afe_gain_step``
      - hr
-     - 0.183
-     - 1.508
+     - 0.168
+     - 1.513
    * - ``afe_gain_step``
      - lr
-     - 1.996
-     - 1.486
+     - 1.982
+     - 1.491
    * - fabric inputs
      - hr, lr
-     - 0.096 (``rec_ready``)
-     - 1.311
+     - 0.095 (``rec_ready``)
+     - 1.310
    * - fabric outputs
      - hr, lr
      - 4.488
@@ -499,37 +522,38 @@ block register, the one nearest the mean at every corner
    * - scan ports
      - hr, lr
      - 0.289 (``scan_in[3]``, hr)
-     - 1.014
+     - 1.015
    * - ``scan_in``
      - shift
-     - 20.964
-     - 0.171
+     - 20.951
+     - 0.177
    * - ``scan_out``
      - shift
-     - 17.930
-     - 1.259
+     - 17.859
+     - 1.251
    * - AFE, fabric and ``afe_gain_step``
      - shift
-     - 17.622 (``rec_ready``)
-     - 0.329 (``reg_wdata[1]``)
+     - 17.609 (``rec_ready``)
+     - 0.334 (``reg_wdata[1]``)
 
-Route-7 was timed with the current SDC.
+Route-8 was timed with the current SDC.
 Each figure is the worst slack among the endpoints whose worst path starts or
-ends at a port of the group, as route-7's timing lists them.
-The fabric inputs meet setup, and the least margin is 0.096 ns on the record
+ends at a port of the group, as rel-7's timing lists them.
+Eco-cap-1's timing gives the same value for each of them.
+The fabric inputs meet setup, and the least margin is 0.095 ns on the record
 stream's ready path (``rec_ready`` to ``u_record_fifo.rec_data[11]``), which
 is also the worst setup slack in lr.
-The block's worst setup slack is 0.051 ns in hr, inside the block (from
+The block's worst setup slack is 0.038 ns in hr, inside the block (from
 ``u_input_stage.u_gain_step.hold_count[2]`` back to itself).
 The scan ports meet setup, and the least margin is 0.289 ns at
 ``scan_in[3]`` in hr at the slow corner.
 In hr and lr ``scan_out`` has no timed path, because ``scan_mode`` is held low
 and holds the outputs low.
 Hold is met at every port.
-Hold is met inside the block too, and the worst hold slack is 0.062 ns at
-the fast corner in every mode (``u_second_pass.raw_read_address[0]`` to the
-raw shot buffer macro's ``A_ADDR[0]``).
-Recovery from ``rst_n`` in mode shift is met, with 0.239 ns at the slow corner
+Hold is met inside the block too, and the worst hold slack is 0.061 ns at
+the fast corner in every mode (``u_cfar.c_sample[6]`` to ``A_DIN[6]`` of raw
+shot buffer B's macro).
+Recovery from ``rst_n`` in mode shift is met, with 0.253 ns at the slow corner
 at worst, and is not in the table.
 
 Resets
@@ -590,7 +614,7 @@ that each chain ends on its own tree.
 The flops clocked by the ADC clocks and the first stage of every synchronizer,
 41 flops in all, are not scanned (specification, Scan).
 
-.. list-table:: Scan chains, route-7 (the flow's scan chain report, traced on route-7's netlist)
+.. list-table:: Scan chains, route-8 (the flow's scan chain report of rel-7, traced on rel-7's netlist)
    :header-rows: 1
    :widths: 15 20 65
 
@@ -620,6 +644,11 @@ The flops clocked by the ADC clocks and the first stage of every synchronizer,
      - Chain data. With ``scan_mode`` low, ``scan_in`` is ignored and ``scan_out`` is low (Purcell-EDP interface, Ports).
    * - ``scan_clock_observe``
      - Core clock after the scan mux, through a clock gate enabled by ``CONTROL.observe_enable`` or by ``scan_enable``.
+
+The chains are route-7's.
+Rel-7's netlist differs from route-7's only in the cell types of the three
+drivers that the ECO resized, and ``make scan-test`` in rel-7 traced all
+5,456 scan flops and shifted every chain.
 
 Only the shift is a timed mode (shift SDC).
 A capture cycle in scan mode has no constraints of its own.
@@ -653,7 +682,7 @@ The static IR-drop limit is 3% per rail (36 mV at 1.2 V), the block's share of
 the SoC's budget.
 The drop in the SoC's own grid adds to it.
 
-.. list-table:: Power figures, route-7
+.. list-table:: Power figures, route-8 (rel-7's sign-off run)
    :header-rows: 1
    :widths: 60 40
 
@@ -682,22 +711,24 @@ The release carries the items that are still open when it is cut:
 
 * Every sign-off check that the release run misses stands in the sign-off
   pending list (``signoff/pending``), one row each with its figure.
-  The misses of route-7, in sign-off and in the project's own checks, are in
+  The misses of route-8, in sign-off and in the project's own checks, are in
   the table below.
+  Eco-cap-1's record run of sign-off has no miss, so the one row is the
+  project's own timed mode-switch test.
+  Its figures are those of eco-cap-1's timed run, and rel-7's own run of the
+  test reports the same figures in each of its four runs (two seeds at each
+  corner).
 * Fixes that have not yet been through a routed run, and checks that have not
   run, are in the README, section Open items.
 * The estimates are those listed under Views.
 
-.. list-table:: Misses of route-7 (release 1.1)
+.. list-table:: Misses of route-8 (release 1.2, timed runs of eco-cap-1 and rel-7)
    :header-rows: 1
    :widths: 20 60 20
 
    * - Item
      - Figure
      - Check
-   * - Capacitance
-     - 1 pin over at the slow corner in hr, lr and shift, ``u_record_fifo.mouth_data[26]$_DFF_PN0_/Q`` at 317.2 fF (limit 300 fF). Every slew limit and every other capacitance limit is met.
-     - sign-off electrical
    * - Core clock low phase, routed netlist with SDF
-     - Shortest low phase 3.568 ns (slow) and 3.555 ns (fast) at ``scan_clock_observe``, and 3.512 and 3.541 ns at the core scan mux output, short of 3.571 ns. One of the two slow-corner seeds also reports ``afe_gain_step`` not low during ``rst_n``.
+     - Shortest low phase 3.568 ns (slow) and 3.555 ns (fast) at ``scan_clock_observe``, and 3.512 and 3.541 ns at the core scan mux output, short of 3.571 ns. One of the two slow-corner seeds also reports ``afe_gain_step`` not low at 4.919 ns, 2.80 ns after ``rst_n`` fell, where the reset takes 6.07 ns at the slow corner to reach the port (OpenSTA on route-7's routed database, without the SDC's derates; 6.49 ns with them).
      - ``make mode-switch-timed``

@@ -450,7 +450,8 @@ trace on route-7's netlist found ``rst_n`` falling at 2.115 ns, the checked
 ADC clock edge at 4.919 ns, and the output unknown from time 0 until 7.077 ns,
 when the reset reached it through the core reset synchronizer's reset pin, its
 output gate and an eight-stage reset buffer tree. OpenSTA puts that path at
-6.065 ns at the slow corner and 2.346 ns at the fast corner, with sign-off's
+6.065 ns at the slow corner and 2.346 ns at the fast corner without the SDC's
+derates (6.49 ns at the slow corner with them, route-7 and route-8), with sign-off's
 extraction. The output is cleared asynchronously, as the RTL describes; the
 bench checks it from the instant ``rst_n`` falls and allows the reset no
 propagation time. The miss stays listed.

@@ -154,7 +154,8 @@ mode-switch test is there.
   not low at 4.919 ns, 2.80 ns after `rst_n` fell. The output is cleared
   asynchronously, through the core reset synchronizer's reset pin and the
   reset buffer tree, which take 6.07 ns at the slow corner (OpenSTA on
-  route-7's routed database); the bench allows the reset no propagation time.
+  route-7's routed database, without the SDC's derates; 6.49 ns with them);
+  the bench allows the reset no propagation time.
 - The routed repair reroutes every net whose wires have an extension point
   (about 2,400 nets) in each round and in the ECO, since the detailed router
   misreads those wires (DRT-1010) when it keeps them.

@@ -121,8 +121,8 @@ utilization report and the scan shift simulation of all eight chains on the
 placed netlist, each with its test on a spoiled input, and the four-state
 simulation.
 It ends with a line `checks: N passed, N failed`; in a clean clone with an
-empty HOME it passed 17 of 17 in 22.5 minutes on 8 cores (commit 9b89deb),
-and the CI run of commit b6cc9fb passed in 1,216 seconds.
+empty HOME, `.ci/run` passed 17 of 17 in 22.5 minutes (commit 8240c06), and
+the CI run of commit b6cc9fb passed in 1,216 seconds.
 
 `make signoff` rebuilds everything from committed files: the layout (clock
 tree, repair passes, routing, repair on the routed database, fill and GDS),

@@ -162,7 +162,14 @@ mode-switch test is there.
 - The capacitance ECO sizes standard cells only; a macro output near its
   limit (the raw buffer's A_DOUT[3], 63.94 fF against 64 fF at the slow
   corner) is left to the rounds' repair.
-- With a random start state (`+verilator+rand+reset+2`, seed 4), the bench's
-  reset runs fail on unchanged RTL: a reset synchronizer output that starts
-  at 0 never sees a falling edge, so the core registers behind it keep their
-  random values. No random-start run is in the bench.
+- With a random start state (`+verilator+rand+reset+2`), the bench's first
+  reset can fail on unchanged RTL: 5 of 90 runs of `+test=resets` (Verilator
+  seeds 1 to 30, bench seeds 1 to 3) failed, and 5 of the 11 tests at
+  Verilator seed 4. Verilator may start the core reset synchronizer's output
+  at 0, so `core_rst_n` never falls when `rst_n` does, and with the core clock
+  stopped during reset, as specified, no core register sees its reset until
+  the first core clock edge after release. A level-sensitive clear in silicon
+  does not depend on that edge, so this is a simulation artefact. Holding
+  `rst_n` high for about 150 ns before the first reset passed 90 of 90 such
+  runs in a scratch copy of the bench; it is not in the bench, and no
+  random-start run is.

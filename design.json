@@ -74,7 +74,7 @@
       "+test=lr_workload",
       "+test=gain_step",
       "+test=mode_switch",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+27",
       "+test=review",
       "+test=registers",
       "+test=stalls",

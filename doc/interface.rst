@@ -118,6 +118,106 @@ With ``scan_mode`` low, ``scan_in`` is ignored and ``scan_out`` is low.
 ``scan_clock_observe``, so the SoC must hold it low in functional operation
 unless it wants the core clock at that port.
 
+Port timing
+===========
+
+Each AFE port counts from the edge of the ADC clock in effect at the block's
+pin. Each fabric port counts from the mean arrival of ``fab_clk`` at the
+block's port registers, which is the pin's edge plus the block's insertion
+delay (see the integration notes, section Clocks). The SDC gives the same
+figures as input and output delays.
+An input may change from the end of its hold until its latest valid time and
+is then stable until the next edge. An output is valid from its latest valid
+time until the next edge; that is the time at which the SoC, and the
+testbench, read it.
+
+.. list-table:: Latest valid time of each port after the clock edge
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Ports
+     - Clock
+     - Hold after the edge (ns)
+     - Latest valid time after the edge (ns)
+   * - ``afe_sample``, ``afe_overrange``, ``afe_shot_start``, ``afe_channel``
+     - ``adc_hr_clk``
+     - 0.4
+     - 3.2
+   * - the same
+     - ``adc_lr_clk``
+     - 0.4
+     - 4.5
+   * - ``afe_gain_step``
+     - ``adc_hr_clk``
+     - 0.0
+     - 4.6428 (2.5 before the next edge)
+   * - ``afe_gain_step``
+     - ``adc_lr_clk``
+     - 0.0
+     - 6.5 (3.5 before the next edge)
+   * - ``rec_ready``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``fab_clk`` at the registers
+     - 0.0
+     - 6.0
+   * - ``rec_valid``, ``rec_data``, ``rec_last``, ``reg_ack``, ``reg_rdata``
+     - ``fab_clk`` at the registers
+     - 0.0
+     - 6.633 (6.7 before the next edge)
+
+``scan_in`` and ``scan_out`` are timed on the scan clock in shift, with 40%
+of its period (16 ns) on each side of the pin; ``scan_clock_observe`` is a
+clock and has no valid time.
+
+Reset
+=====
+
+``rst_n`` is asynchronous. Its fall clears every register of the block
+through the reset synchronizers' asynchronous clear and the reset trees, so
+the outputs reach their reset level a propagation time after the fall; its
+rise is synchronized in each domain (specification, section Resets). The
+table gives the latest time after ``rst_n`` falls at the pin by which each
+output is at its reset level: the slow-corner time of the routed database's
+reset path with the SDC's derates (OpenSTA on sign-off's extraction of
+route-8, ``make reset-timing``), plus a margin of 10%, rounded up to the next
+0.1 ns.
+
+.. list-table:: Reset assertion at the outputs
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Output
+     - Reset level
+     - At it within (ns)
+     - Slow corner, route-8 (ns)
+   * - ``afe_gain_step``
+     - low
+     - 7.2
+     - 6.467
+   * - ``rec_valid``
+     - low
+     - 5.5
+     - 4.991
+   * - ``rec_data``
+     - zero
+     - 8.0
+     - 7.187
+   * - ``rec_last``
+     - low
+     - 6.1
+     - 5.513
+   * - ``reg_ack``
+     - low
+     - 3.9
+     - 3.491
+   * - ``reg_rdata``
+     - zero
+     - 6.4
+     - 5.740
+
+``scan_clock_observe`` goes low once the cleared ``observe_enable`` reaches
+its gate and the core clock stops; no clear arc reaches it, so it has no
+figure here. ``scan_out`` follows ``scan_mode`` and is low with it.
+
 Record stream
 =============
 

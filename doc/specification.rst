@@ -411,7 +411,9 @@ synchronized per domain (core, ``fab_clk``, and the two ADC clocks for the
 mux enable chains).
 Its minimum length is 60 ns, four ``fab_clk`` cycles.
 During it and until each domain's release, ``rec_valid`` and ``reg_ack`` are
-low, ``afe_gain_step`` is low, and the input stage takes no word.
+low, ``afe_gain_step`` is low, and the input stage takes no word; each output
+reaches its reset level within the propagation time that the interface gives
+(section Reset), counted from the fall of ``rst_n``.
 The fabric domain leaves reset on the second rising edge of ``fab_clk`` after
 ``rst_n`` rises.
 The core clock starts after the HR enable chain has seen two ``adc_hr``

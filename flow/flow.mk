@@ -100,7 +100,7 @@ signoff-full:
 own-checks:
 	status=0; \
 	for target in clock-report clock-report-test utilization utilization-test scan-test handoff-check handoff-check-test mode-switch-timed \
-	              mode-switch-timed-bad; do \
+	              mode-switch-timed-bad reset-timing reset-timing-test; do \
 	  $(MAKE) $$target > build/own_$$target.log 2>&1 && echo "PASS  $$target" || { echo "FAIL  $$target (build/own_$$target.log)"; status=1; }; \
 	done; \
 	$(MAKE) -C tests/fourstate run bad > build/own_fourstate.log 2>&1 && echo "PASS  fourstate" || { echo "FAIL  fourstate"; status=1; }; \
@@ -227,3 +227,4 @@ layout:
 picture:
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def runs/layout.png
 include flow/mode_switch.mk
+include flow/reset_timing.mk

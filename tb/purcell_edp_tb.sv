@@ -17,6 +17,26 @@ module purcell_edp_tb;
   localparam int GAIN_STEP_LIMIT = 8;
   localparam int FABRIC_LATENCY_LIMIT = 3;
 
+  // Port timing from the interface (section Port timing). The AFE ports count from the ADC clock edge at the pin,
+  // the fabric ports from fab_clk's mean arrival at the block's port registers (+fab_insertion_ns, 0 in RTL).
+  // An input is unknown from the end of its hold until its latest valid time, and each output is sampled at its
+  // latest valid time: the output delay before the next edge.
+  localparam real AFE_HOLD_NS = 0.4;
+  localparam real AFE_INPUT_HR_NS = 3.2;
+  localparam real AFE_INPUT_LR_NS = 4.5;
+  localparam real AFE_OUTPUT_HR_NS = 2.5;
+  localparam real AFE_OUTPUT_LR_NS = 3.5;
+  localparam real FABRIC_HOLD_NS = 0.0;
+  localparam real FABRIC_INPUT_NS = 6.0;
+  localparam real FABRIC_OUTPUT_NS = 6.7;
+  // The bench's own step after a fabric edge, so that no input changes in the time step of the edge itself
+  localparam real FABRIC_STEP_NS = 0.01;
+  // Latest time after rst_n falls by which each output is at its reset level (interface, section Reset)
+  localparam real RESET_GAIN_STEP_NS = 7.2;
+  localparam real RESET_REC_VALID_NS = 5.5;
+  localparam real RESET_REG_ACK_NS = 3.9;
+  localparam real RESET_REG_RDATA_NS = 6.4;
+
   // Register map
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
@@ -91,6 +111,15 @@ module purcell_edp_tb;
     .scan_clock_observe(scan_clock_observe)
   );
 
+  // Values that the bench drives onto the fabric inputs at their latest valid time
+  logic rec_ready_drive;
+  logic reg_req_drive;
+  logic reg_write_drive;
+  logic [15:0] reg_addr_drive;
+  logic [31:0] reg_wdata_drive;
+  // Each fabric output's latest valid time in the cycle
+  event fab_sample;
+
   // Run state
   string test_name;
   int unsigned seed;
@@ -129,6 +158,8 @@ module purcell_edp_tb;
   real hr_stretch;
   real lr_stretch;
   real fab_drive_delay;
+  real fab_insertion;
+  realtime reset_fall_time;
   bit scan_noise;
 
   // Model of the block's settings and registers
@@ -140,11 +171,68 @@ module purcell_edp_tb;
 
   // Error reporting
 
+  // Errors by kind: the message with each figure (a run of digits, hex digits, x, z, '_' and '.' that holds a
+  // decimal digit) replaced by '#'
+  localparam int ERROR_KINDS = 64;
+  string error_kind [0:ERROR_KINDS-1];
+  int error_kind_count [0:ERROR_KINDS-1];
+  int error_kinds;
+  int error_kinds_lost;
+
+  function automatic bit figure_char(input byte c);
+    return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F") || c == "x" || c == "z"
+           || c == "X" || c == "Z" || c == "_" || c == ".";
+  endfunction
+
+  function automatic string kind_of(input string message);
+    string kind;
+    string token;
+    bit digit;
+    byte c;
+    kind = "";
+    token = "";
+    digit = 1'b0;
+    for (int index = 0; index <= message.len(); index++) begin
+      c = 8'h00;
+      if (index < message.len()) c = message[index];
+      if (index < message.len() && figure_char(c)) begin
+        token = {token, string'(c)};
+        if (c >= "0" && c <= "9") digit = 1'b1;
+      end
+      else begin
+        if (digit) kind = {kind, "#"};
+        else kind = {kind, token};
+        if (index < message.len()) kind = {kind, string'(c)};
+        token = "";
+        digit = 1'b0;
+      end
+    end
+    return kind;
+  endfunction
+
+  function automatic void count_kind(input string message);
+    string kind;
+    kind = kind_of(message);
+    for (int index = 0; index < error_kinds; index++) begin
+      if (error_kind[index] == kind) begin
+        error_kind_count[index]++;
+        return;
+      end
+    end
+    if (error_kinds < ERROR_KINDS) begin
+      error_kind[error_kinds] = kind;
+      error_kind_count[error_kinds] = 1;
+      error_kinds++;
+    end
+    else error_kinds_lost++;
+  endfunction
+
   function automatic void error(input string message);
     if (run_over) return;
     error_count++;
     if (error_count == 1) first_error = message;
     if (error_count <= 30) $display("ERROR %0.3f ns: %s", $realtime, message);
+    count_kind(message);
   endfunction
 
   function automatic void note(input string message);
@@ -153,6 +241,10 @@ module purcell_edp_tb;
 
   task automatic finish_run();
     if (run_over) return;
+    for (int index = 0; index < error_kinds; index++) begin
+      $display("ERROR KIND %0d of: %s", error_kind_count[index], error_kind[index]);
+    end
+    if (error_kinds_lost != 0) $display("ERROR KIND %0d of kinds past the first %0d", error_kinds_lost, ERROR_KINDS);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
     run_over = 1'b1;
@@ -205,6 +297,15 @@ module purcell_edp_tb;
     end
   endtask
 
+  // A bus in its change: each bit that moves is unknown
+  function automatic logic [63:0] changing(input logic [63:0] now, input logic [63:0] next);
+    logic [63:0] value;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      value[bit_index] = (now[bit_index] === next[bit_index]) ? now[bit_index] : 1'bx;
+    end
+    return value;
+  endfunction
+
   // AFE driver
 
   bit afe_mode;
@@ -216,9 +317,18 @@ module purcell_edp_tb;
     else @(posedge adc_hr_clk);
   endtask
 
+  // Each bit that changes is unknown from the end of the AFE's hold until its latest valid time; a bit that keeps its
+  // level does not move
   task automatic drive_afe(input logic [63:0] word, input int tag);
+    bit mode;
     wait_afe_edge();
-    #(random_real(0.4, afe_mode ? 4.5 : 3.2));
+    mode = afe_mode;
+    #(AFE_HOLD_NS);
+    afe_sample = 40'(changing(64'(afe_sample), 64'(word[39:0])));
+    afe_overrange = 4'(changing(64'(afe_overrange), 64'(word[43:40])));
+    afe_shot_start = 1'(changing(64'(afe_shot_start), 64'(word[44])));
+    afe_channel = 5'(changing(64'(afe_channel), 64'(word[49:45])));
+    #((mode ? AFE_INPUT_LR_NS : AFE_INPUT_HR_NS) - AFE_HOLD_NS);
     afe_sample = word[39:0];
     afe_overrange = word[43:40];
     afe_shot_start = word[44];
@@ -321,7 +431,7 @@ module purcell_edp_tb;
     flag = afe_gain_step;
     if (!reset_acted) return;
     if (rst_n !== 1'b1) begin
-      if (flag !== 1'b0) error("afe_gain_step not low during rst_n");
+      if ($realtime >= reset_fall_time + RESET_GAIN_STEP_NS && flag !== 1'b0) error("afe_gain_step not low during rst_n");
       return;
     end
     if (gain_exact) begin
@@ -349,6 +459,7 @@ module purcell_edp_tb;
     end
   endfunction
 
+  // afe_gain_step is judged at its latest valid time, the AFE's output delay before the next edge
   task automatic capture_loop();
     bit mode;
     forever begin
@@ -356,9 +467,39 @@ module purcell_edp_tb;
       if (mode) @(posedge adc_lr_clk);
       else @(posedge adc_hr_clk);
       capture_word(mode);
-      if (mode) @(negedge adc_lr_clk);
-      else @(negedge adc_hr_clk);
+      if (mode) #(lr_period - AFE_OUTPUT_LR_NS);
+      else #(hr_period - AFE_OUTPUT_HR_NS);
       check_gain_flag();
+    end
+  endtask
+
+  // Fabric inputs: each bit that changes is unknown from the end of its hold until its latest valid time after the
+  // fab_clk edge at the registers. The bench sets the next values one step after the edge, and this loop reads them
+  // one step later.
+  task automatic fabric_input_loop();
+    forever begin
+      @(posedge fab_clk);
+      #(fab_insertion + FABRIC_HOLD_NS + 2.0 * FABRIC_STEP_NS);
+      rec_ready = 1'(changing(64'(rec_ready), 64'(rec_ready_drive)));
+      reg_req = 1'(changing(64'(reg_req), 64'(reg_req_drive)));
+      reg_write = 1'(changing(64'(reg_write), 64'(reg_write_drive)));
+      reg_addr = 16'(changing(64'(reg_addr), 64'(reg_addr_drive)));
+      reg_wdata = 32'(changing(64'(reg_wdata), 64'(reg_wdata_drive)));
+      #(FABRIC_INPUT_NS - FABRIC_HOLD_NS - 2.0 * FABRIC_STEP_NS);
+      rec_ready = rec_ready_drive;
+      reg_req = reg_req_drive;
+      reg_write = reg_write_drive;
+      reg_addr = reg_addr_drive;
+      reg_wdata = reg_wdata_drive;
+    end
+  endtask
+
+  // Fabric outputs are judged at their latest valid time, the output delay before the next edge at the registers
+  task automatic fabric_sample_loop();
+    forever begin
+      @(posedge fab_clk);
+      #(fab_period - FABRIC_OUTPUT_NS + fab_insertion);
+      -> fab_sample;
     end
   endtask
 
@@ -393,11 +534,11 @@ module purcell_edp_tb;
     forever begin
       @(posedge fab_clk);
       #(fab_drive_delay);
-      if (ready_hold_index == stream_index) rec_ready = 1'b0;
+      if (ready_hold_index == stream_index) rec_ready_drive = 1'b0;
       else begin
         case (ready_pattern)
-          READY_LOW: rec_ready = 1'b0;
-          READY_HIGH: rec_ready = 1'b1;
+          READY_LOW: rec_ready_drive = 1'b0;
+          READY_HIGH: rec_ready_drive = 1'b1;
           READY_BURST: begin
             if (burst_left == 0) begin
               burst_level = !burst_level;
@@ -408,9 +549,9 @@ module purcell_edp_tb;
               end
             end
             burst_left--;
-            rec_ready = burst_level;
+            rec_ready_drive = burst_level;
           end
-          default: rec_ready = $urandom_range(99, 0) < ready_duty;
+          default: rec_ready_drive = $urandom_range(99, 0) < ready_duty;
         endcase
       end
     end
@@ -494,13 +635,15 @@ module purcell_edp_tb;
     held = 1'b0;
     seen_reset = 0;
     forever begin
-      @(negedge fab_clk);
+      @(fab_sample);
       valid = rec_valid;
       data = rec_data;
       last = rec_last;
       if (!reset_acted) continue;
       if (rst_n !== 1'b1 || seen_reset != reset_count) begin
-        if (rst_n !== 1'b1 && valid !== 1'b0) error("rec_valid not low during rst_n");
+        if (rst_n !== 1'b1 && $realtime >= reset_fall_time + RESET_REC_VALID_NS && valid !== 1'b0) begin
+          error("rec_valid not low during rst_n");
+        end
         held = 1'b0;
         seen_reset = reset_count;
         continue;
@@ -541,10 +684,10 @@ module purcell_edp_tb;
       @(posedge fab_clk);
       #(fab_drive_delay);
       if (reg_release_sequence != 0 && reg_release_sequence == reg_sequence) begin
-        reg_req = 1'b0;
-        reg_write = 1'b0;
-        reg_addr = 16'h0;
-        reg_wdata = 32'h0;
+        reg_req_drive = 1'b0;
+        reg_write_drive = 1'b0;
+        reg_addr_drive = 16'h0;
+        reg_wdata_drive = 32'h0;
       end
       reg_release_sequence = 0;
     end
@@ -561,10 +704,10 @@ module purcell_edp_tb;
     #(fab_drive_delay);
     reg_sequence++;
     request_number = reg_sequence;
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = write ? data : 32'h0;
+    reg_req_drive = 1'b1;
+    reg_write_drive = write;
+    reg_addr_drive = address;
+    reg_wdata_drive = write ? data : 32'h0;
     reg_in_flight = 1'b1;
     reg_write_in_flight = write;
     reg_start = $realtime;
@@ -572,13 +715,13 @@ module purcell_edp_tb;
     done = 1'b0;
     read_data = 32'h0;
     forever begin
-      @(negedge fab_clk);
+      @(fab_sample);
       cycles++;
       if (rst_n !== 1'b1) begin
-        reg_req = 1'b0;
-        reg_write = 1'b0;
-        reg_addr = 16'h0;
-        reg_wdata = 32'h0;
+        reg_req_drive = 1'b0;
+        reg_write_drive = 1'b0;
+        reg_addr_drive = 16'h0;
+        reg_wdata_drive = 32'h0;
         break;
       end
       if (reg_ack === 1'b1) begin
@@ -677,15 +820,22 @@ module purcell_edp_tb;
 
   task automatic protocol_loop();
     logic ack_before;
+    bit ack_settled;
+    bit rdata_settled;
     ack_before = 1'b0;
     forever begin
-      @(negedge fab_clk);
+      @(fab_sample);
       if (!reset_acted) continue;
-      if (rst_n !== 1'b1 && reg_ack !== 1'b0) error("reg_ack not low during rst_n");
-      if (reg_ack === 1'b1 && ack_before === 1'b1) error("reg_ack high for two cycles");
-      if (reg_ack === 1'b1 && !reg_in_flight) error("reg_ack with no request");
-      if (reg_ack !== 1'b1 && reg_ack !== 1'b0) error("reg_ack unknown");
-      if (!(reg_ack === 1'b1 && !reg_write_in_flight) && reg_rdata !== 32'h0) begin
+      // While rst_n is low, each output is judged once the reset has had its propagation time to reach it
+      ack_settled = rst_n === 1'b1 || $realtime >= reset_fall_time + RESET_REG_ACK_NS;
+      rdata_settled = rst_n === 1'b1 || $realtime >= reset_fall_time + RESET_REG_RDATA_NS;
+      if (rst_n !== 1'b1 && ack_settled && reg_ack !== 1'b0) error("reg_ack not low during rst_n");
+      if (ack_settled) begin
+        if (reg_ack === 1'b1 && ack_before === 1'b1) error("reg_ack high for two cycles");
+        if (reg_ack === 1'b1 && !reg_in_flight) error("reg_ack with no request");
+        if (reg_ack !== 1'b1 && reg_ack !== 1'b0) error("reg_ack unknown");
+      end
+      if (rdata_settled && !(reg_ack === 1'b1 && !reg_write_in_flight) && reg_rdata !== 32'h0) begin
         error($sformatf("reg_rdata 0x%h outside a read acknowledge", reg_rdata));
       end
       if (scan_mode === 1'b0 && scan_out !== 8'h00) error($sformatf("scan_out 0x%h with scan_mode low", scan_out));
@@ -1378,7 +1528,7 @@ module purcell_edp_tb;
     realtime limit;
     limit = $realtime + 200000.0;
     forever begin
-      @(negedge fab_clk);
+      @(fab_sample);
       if (stream_index == beat && rec_valid === 1'b1) break;
       if ($realtime > limit) stop_run($sformatf("record beat %0d never presented", beat));
     end
@@ -1768,11 +1918,19 @@ module purcell_edp_tb;
     reg_write = 1'b0;
     reg_addr = 16'h0;
     reg_wdata = 32'h0;
+    rec_ready_drive = 1'b0;
+    reg_req_drive = 1'b0;
+    reg_write_drive = 1'b0;
+    reg_addr_drive = 16'h0;
+    reg_wdata_drive = 32'h0;
     scan_mode = 1'b0;
     scan_enable = 1'b0;
     scan_in = 8'h0;
     error_count = 0;
     first_error = "";
+    error_kinds = 0;
+    error_kinds_lost = 0;
+    reset_fall_time = 0.0;
     run_over = 1'b0;
     reset_acted = 1'b0;
     reset_count = 0;
@@ -1838,12 +1996,18 @@ module purcell_edp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", hr_period));
+    // Mean fab_clk arrival at the block's port registers, for a netlist with delays
+    fab_insertion = 0.0;
+    void'($value$plusargs("fab_insertion_ns=%f", fab_insertion));
     void'($urandom(seed));
-    fab_drive_delay = random_real(0.5, 6.0);
+    fab_drive_delay = FABRIC_STEP_NS;
     ready_duty = $urandom_range(90, 50);
     scan_noise = !(test_name == "hr_workload" || test_name == "lr_workload");
     $display("NOTE test %s seed %0d: HR %0.4f ns, LR %0.4f ns, fabric %0.3f ns, rec_ready duty %0d%%",
              test_name, seed, hr_period, lr_period, fab_period, ready_duty);
+    $display("NOTE port timing: AFE inputs valid %0.1f (HR) and %0.1f ns (LR) after the edge, held %0.1f ns; afe_gain_step sampled %0.4f (HR) and %0.4f ns (LR) after the edge; fabric inputs valid %0.3f ns and outputs sampled %0.3f ns after the edge at the pin (fab_clk insertion %0.3f ns)",
+             AFE_INPUT_HR_NS, AFE_INPUT_LR_NS, AFE_HOLD_NS, hr_period - AFE_OUTPUT_HR_NS, lr_period - AFE_OUTPUT_LR_NS,
+             fab_insertion + FABRIC_INPUT_NS, fab_insertion + fab_period - FABRIC_OUTPUT_NS, fab_insertion);
 
     load_case();
     prescan();
@@ -1857,6 +2021,12 @@ module purcell_edp_tb;
       stream_loop();
       ready_loop();
       release_loop();
+      fabric_input_loop();
+      fabric_sample_loop();
+      forever begin
+        @(negedge rst_n);
+        reset_fall_time = $realtime;
+      end
       protocol_loop();
       observe_loop();
       begin
@@ -1873,8 +2043,10 @@ module purcell_edp_tb;
       end
     join_none
 
-    // rst_n at its minimum length from a random start
-    #(random_real(0.5, 3.0));
+    // rst_n at its minimum length from a random start. It is high for 100 to 200 ns first, so that its fall is an
+    // edge: an always_ff with an asynchronous reset that is low from time zero never sees one in simulation, where a
+    // level-sensitive clear in silicon would act.
+    #(random_real(100.0, 200.0));
     rst_n = 1'b0;
     reset_acted = 1'b1;
     ready_pattern = READY_HIGH;

@@ -63,6 +63,9 @@ check unit_fabric make -C tests/unit/fabric all
 check signoff_function run_signoff function.log run signoff/purcell_edp.toml \
   --only lock,design,bench,mutants,coverage -j "$CORES" --out "$OUT/signoff_function"
 
+# Resets from random start states on the bench that sign-off built (90 runs of +test=resets)
+check random_start tests/random_start/sweep.sh "$OUT/signoff_function/bench/obj/bench" "$OUT/random_start"
+
 # Equivalence at the unit outputs of the mutants that the bench cannot reach
 check equiv_mutants make -C tests/equiv -j3 all
 

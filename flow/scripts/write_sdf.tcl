@@ -77,4 +77,14 @@ if {$arcs == 0 || $zero > 0} {
   puts "write_sdf: reset and set arcs must be present and have delays"
   exit 1
 }
+# Mean fab_clk arrival at the block's registers, from which the bench counts the fabric ports' budgets
+set fab_insertion [mean_clock_arrival fab_clk]
+if {![string is double -strict $fab_insertion] || $fab_insertion <= 0.0} {
+  puts "write_sdf: no mean fab_clk arrival ($fab_insertion)"
+  exit 1
+}
+set channel [open [file rootname $::env(SDF_OUT)].fab_insertion w]
+puts $channel [format %.4f $fab_insertion]
+close $channel
+puts "write_sdf: fab_clk mean arrival at the registers [format %.4f $fab_insertion] ns"
 puts "write_sdf: wrote $::env(SDF_OUT)"

@@ -37,7 +37,7 @@ RUNS = $(foreach corner,slow fast,$(foreach seed,$(SEEDS),$(WORK)/good/$(corner)
 
 all: $(addsuffix .verdict,$(RUNS))
 	@echo "Timed mode-switch runs on $(NETLIST) with $(SDF_DIR):"
-	@for run in $(RUNS); do echo "== $$(basename $$run): $$(cat $$run.time)"; grep "^TIMED \(records\|switches\|the core\|scan_clock\)\|^FAIL\|^MODE SWITCH\|^SDF:\|^  not annotated" $$run.verdict; done
+	@for run in $(RUNS); do echo "== $$(basename $$run): $$(cat $$run.time)"; grep "^TIMED \(records\|switches\|the core\|scan_clock\)\|^ERROR KIND\|^FAIL\|^MODE SWITCH\|^SDF:\|^  not annotated" $$run.verdict; done
 	@failed=0; for run in $(RUNS); do grep -q "^MODE SWITCH TIMED PASS" $$run.verdict || failed=1; done; \
 	  if [ $$failed = 0 ]; then echo "$(words $(RUNS)) passed, 0 failed"; else \
 	  echo "$$(grep -l "^MODE SWITCH TIMED PASS" $(addsuffix .verdict,$(RUNS)) | wc -l) passed, $$(grep -L "^MODE SWITCH TIMED PASS" $(addsuffix .verdict,$(RUNS)) | wc -l) failed"; exit 1; fi
@@ -95,9 +95,10 @@ $(WORK)/%/min.vvp: $(WORK)/%/netlist.v $(WORK)/bench.sv $(WORK)/cells.v $(HERE)/
 # Icarus notes at every read of a memory that its bus path delay is the same for all bits (timed.py gives the bus
 # one delay); those lines are counted, not kept.
 define run_rule
-$(WORK)/%/$(1)_$(2).log: $(WORK)/%/$(DELAY_$(1)).vvp $(WORK)/%/$(1).sdf
+$(WORK)/%/$(1)_$(2).log: $(WORK)/%/$(DELAY_$(1)).vvp $(WORK)/%/$(1).sdf $(SDF_DIR)/$(1).fab_insertion
 	cd $(ROOT) && start=$$$$(date +%s); \
 	  stdbuf -oL vvp -n $(WORK)/$$*/$(DELAY_$(1)).vvp -sdf-warn +sdf=$(WORK)/$$*/$(1).sdf $(PLUSARGS_$(2)) $(PERIOD) \
+	    +fab_insertion_ns=$$$$(cat $(SDF_DIR)/$(1).fab_insertion) \
 	    $$(if $$(filter bad,$$*),+finish_on_cut) 2>&1 | $(BUS_NOTES) > $$@.part; \
 	  echo "exit $$$${PIPESTATUS[0]} after $$$$(( $$$$(date +%s) - start )) s" > $(WORK)/$$*/$(1)_$(2).time
 	mv $$@.part $$@

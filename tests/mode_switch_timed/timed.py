@@ -518,8 +518,14 @@ def verdict(log_path, annotation_path, clock_path, phase_min, expect_cut_phase):
     if not re.search(r"^BENCH PASS$", log, re.M):
         bench = re.search(r"^BENCH FAIL.*$", log, re.M)
         problems.append(bench.group(0) if bench else "the bench did not finish")
-    errors = [line for line in lines if line.startswith("ERROR")]
+    errors = [line for line in lines if line.startswith("ERROR") and not line.startswith("ERROR KIND")]
     for line in errors[:30]:
+        print(line)
+    # The bench's count of its errors by kind, each message without its figures
+    kinds = [line for line in lines if line.startswith("ERROR KIND")]
+    if not re.search(r"^BENCH PASS$", log, re.M) and not kinds:
+        problems.append("the bench printed no count of its errors by kind")
+    for line in kinds:
         print(line)
 
     for problem in problems:

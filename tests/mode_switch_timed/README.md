@@ -14,6 +14,21 @@ The variables `MODE_SWITCH_DB`, `MODE_SWITCH_NETLIST` and `MODE_SWITCH_SPEF_DIR`
 netlist and sign-off's parasitics folder, and default to the flow's final results and `build/signoff/full/parasitics`.
 One run takes about 30 minutes and 0.6 GB, and `MODE_SWITCH_JOBS` (4) runs that many at once.
 
+## Port timing in the runs
+
+The bench drives every input and reads every output at the times that the interface gives (Purcell-EDP interface,
+section Port timing): a changing AFE bit is unknown from 0.4 ns after the ADC clock edge at the pin until 3.2 ns (HR)
+or 4.5 ns (LR), and `afe_gain_step` is read 2.5 ns (HR) or 3.5 ns (LR) before the next edge. The fabric ports count
+from the mean `fab_clk` arrival at the block's registers: `write_sdf.tcl` writes that arrival for each corner
+(`sdf/slow.fab_insertion`, `sdf/fast.fab_insertion`, from the SDC's own `mean_clock_arrival` with the corner's
+parasitics), and the run passes it as `+fab_insertion_ns`. A changing fabric input is then unknown from that arrival
+until 6.0 ns after it, and the outputs are read 6.7 ns before the next edge at the registers. The runs therefore
+exercise the port budgets and the AFE inputs' hold buffers at both corners. The bench checks each output's reset
+level from the reset assertion time that the interface gives (section Reset), counted from the fall of `rst_n`.
+
+At the end of a run the bench counts its errors by kind (each message with its figures replaced by `#`), in lines
+`ERROR KIND N of: message`; the verdict prints them, and fails a run that ends without `BENCH PASS` and prints none.
+
 ## How a run is judged
 
 A second top, `mode_switch_timed_monitor.sv`, annotates the SDF and times every phase at the core scan mux output

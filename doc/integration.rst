@@ -7,123 +7,25 @@ It takes one AFE word (four 10-bit samples) per core cycle on the ADC clock of
 the mode in effect, 140 MHz in HR and 100 MHz in LR, returns a gain-step flag
 to the AFE, and sends 64-bit detection records to the SoC fabric on
 ``fab_clk`` (75 MHz), where the SoC also reaches its registers.
-It is one flat hard block in IHP SG13G2, 1,755.36 x 1,179.36 um, with seven
-SRAM macros inside.
-Its function, ports and registers are in the Purcell-EDP specification and the
-Purcell-EDP interface.
+It is one flat hard block in IHP SG13G2 with seven SRAM macros inside.
+Its function is described in the Purcell-EDP specification, and its ports and
+registers in the Purcell-EDP interface.
 
-Sign-off passes (SIGNOFF PASS in hr, lr and shift). The statement of work
-also asks for a clean mode-switch test, and the project's timed run of it on
-the routed netlist still misses (section Open items), so the block is not yet
-accepted.
-Release 1.2 is route-8, built by ``make signoff`` from a clean checkout of
-commit 9282d8e (run rel-7), and it replaces release 1.1 (route-7, run rel-5).
-Its layout is route-7's, rebuilt, with a capacitance ECO after the routed
-repair rounds (``flow/scripts/route_eco.tcl``).
-The ECO gave three drivers the next drive strength, the flops
-``u_record_fifo.mouth_data[26]`` and ``u_second_pass.filter_pair_data[48]``
-(``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``) and the buffer ``place14776``
-(``sg13g2_buf_1`` to ``sg13g2_buf_2``).
-Their 14 nets were routed again together with the 2,398 nets that had wire
-extension points, and the other 48,785 nets kept their routes.
-Up to the ECO the clean run reproduced route-7's databases bit for bit.
-Before the sign-off steps read them, the checkout was moved to commit 32ce22a,
-which changes no layout input.
-It brings the committed timing models, the pending list with only the timed
-mode-switch row left, the sign-off record (``runs/signoff.csv``) and the
-timed SDF writer.
+Sign-off passes on route-8 in hr, lr and shift (SIGNOFF PASS in release run
+rel-7), but the project's timed run of the mode-switch test on the routed
+netlist still misses, so the block is not yet accepted (section Open items).
+The figures in these notes come from route-8, release run rel-7, unless a
+table names another run, and every table that holds such figures names its
+run in its title.
+Section Release names the release and its commit.
 
-Trial eco-cap-1 ran the same ECO on the same routed database, and rel-7's
-final database, netlist and timing models are identical to eco-cap-1's.
-Sign-off's record run of eco-cap-1 ends in SIGNOFF PASS, with 30 groups
-passed, and it wrote ``runs/signoff.csv``.
+Outline and pins
+================
 
-rel-7's own sign-off run ends in SIGNOFF PASS as well, with 31 groups passed,
-the record among them (19 of 19 figures within 2% of ``runs/signoff.csv``).
-
-The main figures of route-8 are these.
-The core tree has 2.506 ns of insertion and 0.325 ns of skew at the slow
-corner (hr), and ``fab_clk`` 1.214 and 0.133 ns, so both trees are within the
-2.7 and 0.6 ns limits (rel-7's clock report).
-Setup is met with 0.038 ns at the slow corner (hr), and hold with 0.061 ns at
-the fast corner (rel-7's sign-off timing).
-Every slew and capacitance limit is met in every mode and corner (rel-7's
-sign-off electrical check).
-In the timed mode-switch test the shortest low phase of the core clock at
-``scan_clock_observe`` is 3.568 ns at the slow corner and 3.555 ns at the fast
-corner, short of 3.571 ns (eco-cap-1's timed run, and rel-7's own run of the
-test gives the same figures).
-The run figures below come from route-8's reports in rel-7, and eco-cap-1's
-reports of the identical database give the same values.
-Every table that holds such figures names its run in its title.
-
-Views
-=====
-
-``make signoff`` builds the layout, runs sign-off's extraction and then
-``make -j2 handoff``, which writes the views into ``build/handoff/``.
-The abstract and the timing models are also committed under ``views/``, and
-sign-off compares those copies with a fresh build.
-The committed copies are route-8's, written by trial eco-cap-1 (commit
-c485480).
-The six timing models and the abstract that rel-7 built are identical to
-them, and rel-7's rebuilt check passed 7 of 7.
-The abstract is the same file as in release 1.1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 37 45
-
-   * - View
-     - File
-     - Contents
-   * - Layout
-     - ``purcell_edp.gds``
-     - The routed block with the kit's SRAM layouts merged in.
-   * - Netlist
-     - ``purcell_edp.v``
-     - Scan-inserted netlist of the routed block without supply pins. Fill, tap, antenna and other physical-only cells are left out.
-   * - Netlist with supplies
-     - ``purcell_edp_pg.v``
-     - The same netlist with ``VDD`` and ``VSS`` connected, physical-only cells included.
-   * - Parasitics
-     - ``spef/purcell_edp_slow.spef``, ``spef/purcell_edp_typical.spef``, ``spef/purcell_edp_fast.spef``
-     - Sign-off's extraction at slow (1.08 V, 125 C, max RC), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, min RC).
-   * - Constraints
-     - ``purcell_edp_hr.sdc``, ``purcell_edp_lr.sdc``, ``purcell_edp_shift.sdc``
-     - The SDC of each mode, timed on the routed block and written back as plain SDC.
-   * - Abstract
-     - ``purcell_edp.lef``
-     - Pins, supply straps and obstructions (section Pins).
-   * - Timing models
-     - ``purcell_edp_hr_slow.lib`` and the same for ``lr`` and for ``typical`` and ``fast``, six in all
-     - ``write_timing_model`` of modes hr and lr at each corner, one corner per session.
-
-Some of what these views carry is an estimate or leaves work to the SoC:
-
-* The SRAM layouts, abstracts and timing views are the kit's.
-  DRC and LVS take the macros as black boxes.
-  The kit's fast SRAM model is characterized at 1.32 V and -55 C, and is used
-  at the fast corner beside the standard cells' -40 C.
-* The kit's extraction rules are nominal.
-  Sign-off's slow and fast parasitics scale the capacitance by 1.12 and 0.88.
-* The timing models carry no on-chip variation, because
-  ``write_timing_model`` sets the SDC's 5% derates aside, so the SoC applies
-  its own.
-  They are written without port drivers, so the SoC's drivers count.
-* ``VDD`` and ``VSS`` appear in the timing models as plain input pins without
-  timing arcs.
-* There is no model of mode shift.
-  Scan timing at the SoC level uses the netlist, the parasitics and the shift
-  SDC.
-* ``make handoff-check`` compares the hr models at the slow and fast corners
-  with the block's own timing at the ports.
-  On route-8 (rel-7) they agree within 0.004 ns (clock-to-output of
-  ``reg_rdata[27]`` at slow), and setup and hold agree within 0.0001 ns.
-  The lr and typical models have not been compared.
-
-Pins
-====
+The block is a rectangle of 1,755.36 x 1,179.36 um (2,070,201 um2, aspect
+1.488), with its origin at the lower left corner.
+This is the outline that the Purcell-EDP specification derives in section
+Floorplan, and the size of route-8's abstract.
 
 Every signal pin sits on the block's edge, on Metal3 at the west and east
 edges and on Metal2 at the south edge.
@@ -208,6 +110,9 @@ and for routes over the block.
 Clocks
 ======
 
+The clocks and their periods are those of the Purcell-EDP specification,
+section Clocking, and the uncertainties are those of the SDC.
+
 .. list-table::
    :header-rows: 1
    :widths: 17 20 14 14 10 25
@@ -260,7 +165,8 @@ The core runs on one of them at a time, through the block's glitch-free mux.
 ``adc_hr_clk`` must run from the release of ``rst_n`` on, because the core
 clock starts from the HR enable chain, and both ADC clocks must run through a
 mode switch, because the running clock's chain stops it and the other clock's
-chain starts the new one (specification, Modes and mode switch).
+chain starts the new one (Purcell-EDP specification, section Modes and mode
+switch).
 ``scan_clock_observe`` forwards the core clock for measuring its phases.
 It is not part of the insertion figures and should clock no SoC logic.
 
@@ -274,8 +180,10 @@ specifies, and balances nothing inside.
 The fabric budgets count from the mean arrival of ``fab_clk`` at the block's
 port registers, so the SoC's tree must reach the ``fab_clk`` pin earlier than
 its own fabric registers by that mean, at each corner.
-The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree, and
-0.5 ns for a port register's offset from the mean.
+The limits are 2.7 ns of insertion and 0.6 ns of skew for each tree in hr
+and lr (for the core tree, Purcell-EDP specification, section Clocking), and
+sign-off's clocks check allows a port register 0.5 ns of offset from the
+mean.
 
 .. list-table:: Core tree, route-8 (rel-7's clock report and clocks check, 5,122 sinks)
    :header-rows: 1
@@ -377,7 +285,7 @@ Mode switch
 -----------
 
 The SoC switches between HR and LR between lines of the lidar scan, without a reset
-(specification, Modes and mode switch):
+(Purcell-EDP specification, section Modes and mode switch):
 
 1. At the end of a line the AFE holds ``afe_shot_start`` and
    ``afe_overrange`` low.
@@ -405,7 +313,8 @@ The AFE figures are the AFE's own at the pin: words are valid 3.2 ns (HR) or
 4.5 ns (LR) after the ADC clock edge and held 0.4 ns, and the AFE needs
 ``afe_gain_step`` 2.5 ns (HR) or 3.5 ns (LR) before the next edge.
 The block's insertion counts against those budgets inside the block, which is
-why all 50 AFE inputs carry hold buffers (specification, Clocking).
+why all 50 AFE inputs carry hold buffers (Purcell-EDP specification, section
+Clocking).
 The fabric budgets count from the mean ``fab_clk`` arrival at the block's port
 registers.
 With ``fab_clk`` balanced as above, the SoC's launch and wire to an input pin
@@ -539,7 +448,6 @@ block register, the one nearest the mean at every corner
 Route-8 was timed with the current SDC.
 Each figure is the worst slack among the endpoints whose worst path starts or
 ends at a port of the group, as rel-7's timing lists them.
-Eco-cap-1's timing gives the same value for each of them.
 The fabric inputs meet setup, and the least margin is 0.095 ns on the record
 stream's ready path (``rec_ready`` to ``u_record_fifo.rec_data[11]``), which
 is also the worst setup slack in lr.
@@ -556,102 +464,88 @@ shot buffer B's macro).
 Recovery from ``rst_n`` in mode shift is met, with 0.253 ns at the slow corner
 at worst, and is not in the table.
 
-Resets
-======
+Timing models
+=============
 
-``rst_n`` is asynchronous and active low.
-It asserts every domain at once, and each domain leaves reset through its own
-synchronizer (specification, Resets).
-It must stay low for at least 60 ns, four ``fab_clk`` cycles.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - Domain
-     - Clock
-     - Leaves reset
-   * - fabric
-     - ``fab_clk``
-     - On the second rising ``fab_clk`` edge after ``rst_n`` rises.
-   * - clock mux
-     - ``adc_hr``, ``adc_lr``
-     - Each enable chain through a synchronizer on its own clock. The HR chain starts the core clock after it has seen two ``adc_hr`` edges.
-   * - core
-     - ``core`` (``adc_hr`` after reset)
-     - Two core edges after the core clock starts.
-
-Until its domain is released, ``rec_valid``, ``reg_ack`` and ``afe_gain_step``
-stay low and the input stage takes no word.
-The order of the fabric and core releases follows the clocks' phases.
-The SoC need not wait for either, because a register request made before the
-fabric release is held and answered once the release has happened.
-The template store and the shot buffers keep their contents through
-``rst_n``, and every register and counter returns to its reset value.
-
-``CONTROL.core_reset`` resets the core alone.
-It flushes the core at record boundaries and leaves the fabric side and the
-settings as they are.
-The SoC sets the bit and keeps taking records, because a record whose first
-beat is at the port is finished first and the reset waits while ``rec_ready``
-is low.
-It then waits for ``STATUS.core_reset_done`` and clears the bit.
-The minimum length of a core-only reset counts from
-``STATUS.core_reset_done``, and the testbench clears the bit as soon as it
-reads it.
-Shot numbers and the core counters start again from zero.
-
-Scan
-====
-
-The block has eight mux-D scan chains, stitched by location after placement,
-with 5,456 scan flops in all.
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 5 hold core flops.
-Chains 6 and 7 start on core flops and hold all the ``fab_clk`` flops at
-their ends, behind a lockup latch (``scan_lockup_6``, ``scan_lockup_7``), so
-that each chain ends on its own tree.
-The flops clocked by the ADC clocks and the first stage of every synchronizer,
-41 flops in all, are not scanned (specification, Scan).
-
-.. list-table:: Scan chains, route-8 (the flow's scan chain report of rel-7, traced on rel-7's netlist)
-   :header-rows: 1
-   :widths: 15 20 65
-
-   * - Chain
-     - Scan flops
-     - Clock in the functional modes
-   * - 0 to 5
-     - 682 each
-     - ``core``
-   * - 6 and 7
-     - 682 each
-     - ``core``, then ``fab_clk`` behind the lockup latch
+``make signoff`` builds the layout, runs sign-off's extraction and then
+``make -j2 handoff``, which writes the views into ``build/handoff/``.
+The abstract and the timing models are also committed under ``views/``, and
+sign-off compares those copies with a fresh build.
+The committed copies are route-8's.
+Release run rel-7 built the abstract and the six timing models again, and
+its rebuilt check found all seven identical to the committed ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 37 45
 
-   * - Pin
-     - Use
-   * - ``scan_mode``
-     - High in test. ``scan_clk`` then drives both trees through the scan muxes, and the reset synchronizers pass ``rst_n`` straight through, so the tester changes ``rst_n`` only while the clocks are still. Low in functional operation.
-   * - ``scan_enable``
-     - High for the whole load and unload (mode shift). It is also the test enable of the gate in front of ``scan_clock_observe``, so the SoC holds it low in functional operation.
-   * - ``scan_clk``
-     - Shift clock, 25 MHz, with its own buffered trunk from the south pin to both scan muxes.
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Chain data. With ``scan_mode`` low, ``scan_in`` is ignored and ``scan_out`` is low (Purcell-EDP interface, Ports).
-   * - ``scan_clock_observe``
-     - Core clock after the scan mux, through a clock gate enabled by ``CONTROL.observe_enable`` or by ``scan_enable``.
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``purcell_edp.gds``
+     - The routed block with the kit's SRAM layouts merged in.
+   * - Netlist
+     - ``purcell_edp.v``
+     - Scan-inserted netlist of the routed block without supply pins. Fill, tap, antenna and other physical-only cells are left out.
+   * - Netlist with supplies
+     - ``purcell_edp_pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` connected, physical-only cells included.
+   * - Parasitics
+     - ``spef/purcell_edp_slow.spef``, ``spef/purcell_edp_typical.spef``, ``spef/purcell_edp_fast.spef``
+     - Sign-off's extraction at slow (1.08 V, 125 C, max RC), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, min RC).
+   * - Constraints
+     - ``purcell_edp_hr.sdc``, ``purcell_edp_lr.sdc``, ``purcell_edp_shift.sdc``
+     - The SDC of each mode, timed on the routed block and written back as plain SDC.
+   * - Abstract
+     - ``purcell_edp.lef``
+     - Pins, supply straps and obstructions (section Outline and pins).
+   * - Timing models
+     - ``purcell_edp_hr_slow.lib`` and the same for ``lr`` and for ``typical`` and ``fast``, six in all
+     - ``write_timing_model`` of modes hr and lr at each corner, one corner per session.
 
-The chains are route-7's.
-Rel-7's netlist differs from route-7's only in the cell types of the three
-drivers that the ECO resized, and ``make scan-test`` in rel-7 traced all
-5,456 scan flops and shifted every chain.
+The timing models cover the two functional modes at the three corners of the
+parasitics.
 
-Only the shift is a timed mode (shift SDC).
-A capture cycle in scan mode has no constraints of its own.
+.. list-table:: Modes and corners of the timing models
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - Corners
+     - Model
+   * - hr
+     - slow, typical, fast
+     - ``purcell_edp_hr_slow.lib``, ``purcell_edp_hr_typical.lib``, ``purcell_edp_hr_fast.lib``
+   * - lr
+     - slow, typical, fast
+     - ``purcell_edp_lr_slow.lib``, ``purcell_edp_lr_typical.lib``, ``purcell_edp_lr_fast.lib``
+   * - shift
+     - none
+     - The netlist, the parasitics and ``purcell_edp_shift.sdc`` instead.
+
+Some of what these views carry is an estimate or leaves work to the SoC:
+
+* The SRAM layouts, abstracts and timing views are the kit's.
+  DRC and LVS take the macros as black boxes.
+  The kit's fast SRAM model is characterized at 1.32 V and -55 C, and is used
+  at the fast corner beside the standard cells' -40 C.
+* The kit's extraction rules are nominal.
+  Sign-off's slow and fast parasitics scale the capacitance by 1.12 and 0.88.
+* The timing models carry no on-chip variation, because
+  ``write_timing_model`` sets the SDC's 5% derates aside, so the SoC applies
+  its own.
+  They are written without port drivers, so the SoC's drivers count.
+* ``VDD`` and ``VSS`` appear in the timing models as plain input pins without
+  timing arcs.
+* There is no model of mode shift.
+  Scan timing at the SoC level uses the netlist, the parasitics and the shift
+  SDC.
+* ``make handoff-check`` compares the hr models at the slow and fast corners
+  with the block's own timing at the ports.
+  On route-8 (rel-7) they agree within 0.004 ns (clock-to-output of
+  ``reg_rdata[27]`` at slow), and setup and hold agree within 0.0001 ns.
+  The lr and typical models have not been compared.
 
 Power
 =====
@@ -666,7 +560,7 @@ stacks.
 Metal5 straps are only over the SRAMs, where they join the macros' Metal4
 supply pins to TopMetal1.
 The core has no Metal5 straps, and Metal5 there carries signals
-(specification, Power grid).
+(Purcell-EDP specification, section Power grid).
 
 The SoC is assumed to run horizontal TopMetal2 straps over the block, ``VDD``
 at y = 25 + k x 100 um and ``VSS`` at y = 75 + k x 100 um from the block's
@@ -704,6 +598,161 @@ The IR drop is sign-off's static figure, with ideal supplies at the 276
 The supply pins of the eight ``scan_out`` port buffers are connected after
 routing, so their current is counted.
 
+Scan
+====
+
+The block has eight mux-D scan chains, stitched by location after placement,
+with 5,456 scan flops in all.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 5 hold core flops.
+Chains 6 and 7 start on core flops and hold all the ``fab_clk`` flops at
+their ends, behind a lockup latch (``scan_lockup_6``, ``scan_lockup_7``), so
+that each chain ends on its own tree.
+The flops clocked by the ADC clocks and the first stage of every synchronizer,
+41 flops in all, are not scanned (Purcell-EDP specification, section Scan).
+
+.. list-table:: Scan chains, route-8 (the flow's scan chain report of rel-7, traced on rel-7's netlist)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Chain
+     - Scan flops
+     - Clock in the functional modes
+   * - 0 to 5
+     - 682 each
+     - ``core``
+   * - 6 and 7
+     - 682 each
+     - ``core``, then ``fab_clk`` behind the lockup latch
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pin
+     - Use
+   * - ``scan_mode``
+     - High in test. ``scan_clk`` then drives both trees through the scan muxes, and the reset synchronizers pass ``rst_n`` straight through, so the tester changes ``rst_n`` only while the clocks are still. Low in functional operation.
+   * - ``scan_enable``
+     - High for the whole load and unload (mode shift). It is also the test enable of the gate in front of ``scan_clock_observe``, so the SoC holds it low in functional operation.
+   * - ``scan_clk``
+     - Shift clock, 25 MHz, with its own buffered trunk from the south pin to both scan muxes.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Chain data. With ``scan_mode`` low, ``scan_in`` is ignored and ``scan_out`` is low (Purcell-EDP interface, section Ports).
+   * - ``scan_clock_observe``
+     - Core clock after the scan mux, through a clock gate enabled by ``CONTROL.observe_enable`` or by ``scan_enable``.
+
+``make scan-test`` in rel-7 traced all 5,456 scan flops on rel-7's netlist
+and shifted every chain.
+
+Only the shift is a timed mode (shift SDC).
+A capture cycle in scan mode has no constraints of its own.
+
+Resets
+======
+
+``rst_n`` is asynchronous and active low.
+It asserts every domain at once, and each domain leaves reset through its own
+synchronizer.
+Its minimum length is 60 ns, four ``fab_clk`` cycles (Purcell-EDP
+specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Domain
+     - Clock
+     - Leaves reset
+   * - fabric
+     - ``fab_clk``
+     - On the second rising ``fab_clk`` edge after ``rst_n`` rises.
+   * - clock mux
+     - ``adc_hr``, ``adc_lr``
+     - Each enable chain through a synchronizer on its own clock. The HR chain starts the core clock after it has seen two ``adc_hr`` edges.
+   * - core
+     - ``core`` (``adc_hr`` after reset)
+     - Two core edges after the core clock starts.
+
+Until its domain is released, ``rec_valid``, ``reg_ack`` and ``afe_gain_step``
+stay low and the input stage takes no word.
+The order of the fabric and core releases follows the clocks' phases.
+The SoC need not wait for either, because a register request made before the
+fabric release is held and answered once the release has happened.
+The template store and the shot buffers keep their contents through
+``rst_n``, and every register and counter returns to its reset value.
+
+Reset assertion at the outputs
+------------------------------
+
+The reset reaches each output a propagation time after ``rst_n`` falls:
+through the synchronizer of the output's domain, whose asynchronous clear acts
+at once, and that domain's reset buffer tree to the output register's clear.
+The Purcell-EDP interface (section Reset) gives, for each output, the latest
+time after the fall by which it is at its reset level: the slow-corner time
+below plus 10%, rounded up to the next 0.1 ns. The testbench judges each
+output from that time on.
+
+.. list-table:: Reset propagation from rst_n to the outputs, route-8 (make reset-timing on rel-7's routed database and sign-off's extraction, with the SDC's derates)
+   :header-rows: 1
+   :widths: 22 22 20 18 18
+
+   * - Output
+     - Through
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Stated limit (ns)
+   * - ``afe_gain_step``
+     - core reset synchronizer
+     - 6.467
+     - 2.488
+     - 7.2
+   * - ``rec_valid``
+     - fabric reset synchronizer
+     - 4.991
+     - 1.808
+     - 5.5
+   * - ``rec_data`` (worst bit 51)
+     - fabric reset synchronizer
+     - 7.187
+     - 2.608
+     - 8.0
+   * - ``rec_last``
+     - fabric reset synchronizer
+     - 5.513
+     - 1.998
+     - 6.1
+   * - ``reg_ack``
+     - fabric reset synchronizer
+     - 3.491
+     - 1.241
+     - 3.9
+   * - ``reg_rdata`` (worst bit 16)
+     - fabric reset synchronizer
+     - 5.740
+     - 2.115
+     - 6.4
+
+The times count from ``rst_n`` at the block's pin, driven by the SDC's
+``sg13g2_buf_4`` with 15 fF on each output.
+``scan_clock_observe`` has no clear arc to it: it goes low once the cleared
+``observe_enable`` reaches its gate and the core clock stops.
+
+Core-only reset
+---------------
+
+``CONTROL.core_reset`` resets the core alone.
+It flushes the core at record boundaries and leaves the fabric side and the
+settings as they are.
+The SoC sets the bit and keeps taking records, because a record whose first
+beat is at the port is finished first and the reset waits while ``rec_ready``
+is low.
+It then waits for ``STATUS.core_reset_done`` and clears the bit.
+The minimum length of a core-only reset counts from
+``STATUS.core_reset_done`` (Purcell-EDP specification, section Resets), and
+the testbench clears the bit as soon as it reads it.
+Shot numbers and the core counters start again from zero.
+
 Open items
 ==========
 
@@ -715,14 +764,14 @@ The release carries the items that are still open when it is cut:
   the table below.
   Eco-cap-1's record run of sign-off has no miss, so the one row is the
   project's own timed mode-switch test.
-  Its figures are those of eco-cap-1's timed run, and rel-7's own run of the
-  test reports the same figures in each of its four runs (two seeds at each
-  corner).
+  Its figures are those of run tm13, the test with the release 1.3 testbench
+  on route-8's database, which gives the same phases as rel-7's own run with
+  the earlier testbench in each of its four runs (two seeds at each corner).
 * Fixes that have not yet been through a routed run, and checks that have not
   run, are in the README, section Open items.
-* The estimates are those listed under Views.
+* The estimates are those listed under Timing models.
 
-.. list-table:: Misses of route-8 (release 1.2, timed runs of eco-cap-1 and rel-7)
+.. list-table:: Misses of route-8 (timed run tm13)
    :header-rows: 1
    :widths: 20 60 20
 
@@ -730,5 +779,17 @@ The release carries the items that are still open when it is cut:
      - Figure
      - Check
    * - Core clock low phase, routed netlist with SDF
-     - Shortest low phase 3.568 ns (slow) and 3.555 ns (fast) at ``scan_clock_observe``, and 3.512 and 3.541 ns at the core scan mux output, short of 3.571 ns. One of the two slow-corner seeds also reports ``afe_gain_step`` not low at 4.919 ns, 2.80 ns after ``rst_n`` fell, where the reset takes 6.07 ns at the slow corner to reach the port (OpenSTA on route-7's routed database, without the SDC's derates; 6.49 ns with them).
+     - Shortest low phase 3.568 ns (slow) and 3.555 ns (fast) at ``scan_clock_observe``, and 3.512 and 3.541 ns at the core scan mux output, short of 3.571 ns; at switches the same. Every error of the four runs is that check. With ADC clocks of exactly 50% the target needs equal rise and fall delays on the clock path to the picosecond; the block is not accepted on it until the statement of work's owner decides.
      - ``make mode-switch-timed``
+
+Release
+=======
+
+These notes describe release 1.3: the testbench of commit ad2c894 and the
+records of its runs, which the README's section Release 1.3 names.
+Its layout is route-8, built from commit 9282d8e by release run rel-7.
+Release 1.3 changes no layout input over release 1.2, and only the testbench
+and the documents change, so the views are release 1.2's.
+Earlier releases and what each changed are listed in the run records, in
+Releases.
+

@@ -110,7 +110,7 @@ Ports
      - out
      - 1
      - core
-     - Core clock after the scan mux, gated by ``CONTROL.observe_enable``.
+     - Core clock after the scan mux, gated by ``CONTROL.observe_enable`` (or opened by ``scan_enable``, the gate's test enable).
 
 The ADC inputs are sampled on the rising edge of the word clock in effect.
 With ``scan_mode`` low, ``scan_in`` is ignored and ``scan_out`` is low.

@@ -311,3 +311,21 @@ Run table
      - 0 (router and DRC)
      - 773,862 um2 of cells, 66.97%, 48,835 cells
      - closure.rst, route8.rst
+   * - tm13
+     - release 1.3: the timed mode-switch test with the bench of ad2c894 on route-8's database, netlist and extraction (rel-7), both corners, two seeds each
+     -
+     -
+     -
+     -
+     -
+     - low phase 3.568 (slow) and 3.555 ns (fast) at ``scan_clock_observe``: the one miss
+     - release13.rst
+   * - fn13
+     - release 1.3: sign-off's bench, gatesim, coverage and mutants with the bench of ad2c894 on route-8's database (rel-7)
+     -
+     -
+     -
+     -
+     -
+     - bench 18/18, gatesim 24/24, coverage 100%/100%, mutants 26/30 and 17/20
+     - release13.rst

@@ -16,33 +16,40 @@ what the SoC team needs to integrate it in `doc/integration.rst`.
 
 ![Routed layout, route-8](runs/layout.png)
 
-**Status: SIGNOFF PASS; the timed mode-switch test still misses.** The
-block is signed off by the installed `signoff` command, and only
-`SIGNOFF PASS` counts. Release 1.2 is route-8 (run rel-7). Its routed
-database passed a whole `signoff run` with `SIGNOFF PASS` in hr, lr and
-shift: 31 groups passed, and frozen, levels and faults had nothing to judge.
+**Status: SIGNOFF PASS; the timed mode-switch test still misses, and the
+block is not accepted on it.** The block is signed off by the installed
+`signoff` command, and only `SIGNOFF PASS` counts. Release 1.3 is route-8's
+layout (run rel-7) judged again with the corrected testbench. Its routed
+database passed a whole `signoff run` with `SIGNOFF PASS` in hr, lr and shift
+(rel-7: 31 groups passed; frozen, levels and faults had nothing to judge),
+and sign-off's function groups pass with the release 1.3 bench (run fn13).
 The statement of work also accepts the block only with a clean mode-switch
 test, and the project's timed run of it on the routed netlist misses: every
 low phase of the core clock, with or without a switch, is short of 3.571 ns,
 by 3 to 16 ps at `scan_clock_observe` and 30 to 59 ps at the core scan mux
-output, which is the clock path's rise/fall difference. The miss is listed in
-`signoff/pending` and under Open items.
+output, which is the clock path's rise/fall difference; the switches add no
+shortening. With ADC clocks of exactly 50%, the target needs rise and fall
+delays equal to the picosecond at both corners. The item awaits the
+statement of work's owner; it is listed in `signoff/pending` and under Open
+items.
 
-## Release 1.2
+## Release 1.3
 
 | Item | Value |
 |---|---|
-| Layout | commit 9282d8e: `make signoff` in a clean clone with an empty HOME, 8 threads (run rel-7), every stage from synthesis on. Its routed database equals, bit for bit, that of trial eco-cap-1 (route-7's database with the same capacitance ECO) |
-| Sign-off inputs | commit 32ce22a: before the sign-off steps read them, the checkout was moved to this commit, which adds the timing models in `views/` (equal to the ones that rel-7 built), `signoff/pending`, `runs/signoff.csv` and the timed test's SDF writer; no layout input changed |
-| Record | `runs/signoff.csv`, written by `signoff run --record` on eco-cap-1's database (SIGNOFF PASS, 30 groups passed) |
-| Views | `views/`, from eco-cap-1 and rel-7 (identical) |
-| Verdict | SIGNOFF PASS: 31 passed, record among them; not applicable: frozen, levels, faults |
-| Own checks | 10 of 11 pass; the timed mode switch misses (see Open items) |
+| Release commit | the commit that adds `runs/release13.rst` (the records of fn13 and tm13) on top of ad2c894 |
+| Testbench and checks | commit ad2c894: ports driven and read at the interface's times, reset checks from each output's reset propagation time, a random-start `resets` run, errors counted by kind |
+| Layout | route-8, release 1.2's (layout commit 9282d8e, run rel-7); no layout input changed |
+| Views | `views/`, release 1.2's (from eco-cap-1 and rel-7, identical) |
+| Sign-off | rel-7's whole run: SIGNOFF PASS, 31 passed. With the release 1.3 bench on rel-7's database (run fn13): bench 18 of 18, gatesim 24 of 24, coverage 100% lines and branches, mutants 26 of 30 and 17 of 20 (the same as rel-7) |
+| Record | `runs/signoff.csv`, release 1.2's: the figures that fn13 gave are the recorded ones (560.004 and 400 MS/s, 2 cycles), so none moved and no record run was made |
+| Own checks | timed mode-switch test with the new bench (run tm13): misses on the low phase alone, every error of its four runs being that check; `make mode-switch-timed-bad`, `make reset-timing` and `make reset-timing-test` pass on rel-7's database; the other own checks are rel-7's (all pass) |
+| Records | `runs/release13.rst`; release history in `runs/releases.rst` |
 
-Release 1.1 was route-7 (rel-5, commit 59dd941): one capacitance pin over.
-Release 1.0 was route-5 (rel-3, commit 6f58217): setup -0.753 ns, hold
--0.134 ns, 16 slew and 25 capacitance pins over. Their records are in
-`runs/closure.rst`.
+Release 1.2 was route-8 with the earlier bench (rel-7, commits 9282d8e and
+32ce22a), release 1.1 route-7 (rel-5, commit 59dd941) and release 1.0
+route-5 (rel-3, commit 6f58217); `runs/releases.rst` says what each changed
+and `runs/closure.rst` holds their sign-off records.
 
 ## Results
 
@@ -60,7 +67,10 @@ in `runs/closure.rst`.
 | Throughput, HR and LR | 560 MS/s, 400 MS/s | 560 MS/s, 400 MS/s | `signoff` goals |
 | Gain-step latency | 8 core cycles | 2 cycles | `signoff` goals |
 | Core clock phase over 100 switches (RTL) | 3.571 ns | 3.571 ns at `scan_clock_observe` | bench `mode_switch` |
-| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.568 ns (slow), 3.555 ns (fast) at `scan_clock_observe`, 3.512 and 3.541 ns at the core scan mux output (miss) | `make mode-switch-timed` |
+| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.568 ns (slow), 3.555 ns (fast) at `scan_clock_observe`, 3.512 and 3.541 ns at the core scan mux output, the same at switches as settled (miss); high phases 3.574 to 3.630 ns | `make mode-switch-timed`, run tm13 |
+| Core clock phase over 100 switches, final netlist without delays | 3.571 ns | BENCH PASS from three random starts and all ones, both seeds: no phase under 3.5705 ns at `scan_clock_observe`, settled phases within 1.5 ps of half the period | `signoff` gatesim, run fn13 |
+| Reset assertion at the outputs, slow corner | within the interface's times (section Reset) | `afe_gain_step` 6.467 ns (7.2), `rec_valid` 4.991 (5.5), `reg_ack` 3.491 (3.9), `reg_rdata` 5.740 (6.4) | `make reset-timing` on rel-7's database |
+| Resets from random start states | pass | 90 of 90 runs of `+test=resets` | `tests/random_start/sweep.sh` |
 | Core tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 2.506 ns (hr), 0.325 ns | `make clock-report`, sign-off's extraction |
 | fab_clk tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 1.214 ns, 0.133 ns | `make clock-report` |
 | Global routing overflow | 0, without `-allow_congestion` | 0 | route-8's global routing (the same as route-6's) |
@@ -114,15 +124,18 @@ make ci
 
 This runs the model tests, checks that the committed cases equal a fresh run
 of the generator, runs the unit benches, runs `signoff run --only
-lock,design,bench,mutants,coverage`, the equivalence proofs of the mutants
+lock,design,bench,mutants,coverage`, the 90 random-start runs of
+`+test=resets` on the bench that sign-off built (`tests/random_start`), the
+equivalence proofs of the mutants
 that no bench run can catch (`tests/equiv`), the flow through placement with
 `signoff run --early` on the placed database and the floorplan check, the
 utilization report and the scan shift simulation of all eight chains on the
 placed netlist, each with its test on a spoiled input, and the four-state
 simulation.
 It ends with a line `checks: N passed, N failed`; in a clean clone with an
-empty HOME, `.ci/run` passed 17 of 17 in 22.5 minutes (commit 8240c06), and
-the CI run of commit b6cc9fb passed in 1,216 seconds.
+empty HOME, `.ci/run` passed 17 of 17 in 22.5 minutes (commit 8240c06, before
+the random-start check was added), and the CI run of commit b6cc9fb passed in
+1,216 seconds.
 
 `make signoff` rebuilds everything from committed files: the layout (clock
 tree, repair passes, routing, repair on the routed database, fill and GDS),
@@ -130,8 +143,8 @@ sign-off's extraction, the hand-off views (`make handoff`), the whole
 `signoff run` and, beside it, the project's own checks (`make own-checks`: clock
 insertion and skew with sign-off's extraction, utilization, scan shift on the
 final netlist, the hand-off model check, the timed mode-switch test, the
-four-state test and the floorplan check), each with its test on a spoiled
-input.
+reset propagation to the outputs against the bench's limits, the four-state
+test and the floorplan check), each with its test on a spoiled input.
 It took about 3.5 hours on 8 cores for rel-3 and 2 hours 20 minutes for
 rel-4, whose routed repair still routed every signal net again after each
 round. rel-7, with the incremental routed repair and the capacitance ECO,
@@ -143,33 +156,36 @@ Items that `signoff` judged and missed stand in `signoff/pending`, one row
 each, with the figure; after route-8 only the project's own timed
 mode-switch test is there.
 
-- The timed mode-switch test (route-8, and trial eco-cap-1 on the same
-  database): no switch cuts a phase and all 3,150 beats arrive at both
-  corners, but the clock path's fall delays exceed its rise delays, so every
-  low phase, settled or at a switch, is short of 3.571 ns (3.568 ns slow,
-  3.555 ns fast at `scan_clock_observe`; 3.512 and 3.541 ns at the core scan
-  mux output). The target, phrased for ADC clocks of exactly 50%, does not
-  allow for this distortion.
-- In the same test, one of the two slow-corner seeds reports `afe_gain_step`
-  not low at 4.919 ns, 2.80 ns after `rst_n` fell. The output is cleared
-  asynchronously, through the core reset synchronizer's reset pin and the
-  reset buffer tree, which take 6.07 ns at the slow corner (OpenSTA on
-  route-7's routed database, without the SDC's derates; 6.49 ns with them);
-  the bench allows the reset no propagation time.
+- The timed mode-switch test (route-8 with the release 1.3 bench, run tm13;
+  the same figures in rel-7 and eco-cap-1 with the earlier bench): no switch
+  cuts a phase and all 3,150 beats arrive at both corners, but the clock
+  path's fall delays exceed its rise delays, so every low phase, settled or at
+  a switch, is short of 3.571 ns (3.568 ns slow, 3.555 ns fast at
+  `scan_clock_observe`; 3.512 and 3.541 ns at the core scan mux output).
+  Every error of the four runs (22,515 to 22,588 each) is that check. The
+  target, phrased for ADC clocks of exactly 50%, leaves no room for any
+  rise/fall difference on the clock path; a phrasing that bounds the
+  shortening that a switch adds (none here) would be met. It awaits the
+  statement of work's owner, and the block is not accepted on it.
+- With OpenSTA's reset arcs on (`sta_preset_clear_arcs_enabled`, as
+  `make reset-timing` runs it), the paths from `rst_n` through the
+  synchronizers' clears to the outputs count against the SDC's
+  `set_max_delay 7.0` from `rst_n` less each output's output delay, and show as
+  violated (for example -6.92 ns to `rec_data[51]`). Sign-off's timing runs
+  without those arcs, so the SDC's limit applies only to the recovery paths;
+  the interface's reset assertion times (section Reset) state what the
+  outputs do. The SDC has not been changed for this.
+- The specification's Power grid section still quotes route-3's power and
+  drop (75.2 mW, 2.50 and 2.25 mV); route-8's are in the table above.
 - The routed repair reroutes every net whose wires have an extension point
   (about 2,400 nets) in each round and in the ECO, since the detailed router
   misreads those wires (DRT-1010) when it keeps them.
 - The capacitance ECO sizes standard cells only; a macro output near its
   limit (the raw buffer's A_DOUT[3], 63.94 fF against 64 fF at the slow
   corner) is left to the rounds' repair.
-- With a random start state (`+verilator+rand+reset+2`), the bench's first
-  reset can fail on unchanged RTL: 5 of 90 runs of `+test=resets` (Verilator
-  seeds 1 to 30, bench seeds 1 to 3) failed, and 5 of the 11 tests at
-  Verilator seed 4. Verilator may start the core reset synchronizer's output
-  at 0, so `core_rst_n` never falls when `rst_n` does, and with the core clock
-  stopped during reset, as specified, no core register sees its reset until
-  the first core clock edge after release. A level-sensitive clear in silicon
-  does not depend on that edge, so this is a simulation artefact. Holding
-  `rst_n` high for about 150 ns before the first reset passed 90 of 90 such
-  runs in a scratch copy of the bench; it is not in the bench, and no
-  random-start run is.
+- Resets from random start states run on RTL only (the `resets` run and
+  `tests/random_start/sweep.sh`); sign-off's gate-level runs start the
+  netlists from three random states and all ones. In simulation the first
+  reset needs an edge: an `always_ff` with an asynchronous reset that is low
+  from time zero never sees one, so the bench holds `rst_n` high for 100 to
+  200 ns first, which a level-sensitive clear in silicon does not need.

@@ -152,6 +152,11 @@ took 3 hours 7 minutes, sharing the machine with other runs.
 
 ## Open items
 
+- Release 1.4, the functional ECO of route-8 (saturating error counters and
+  `ID` 0x4544_5002), is work in progress in `eco/` and
+  `signoff/purcell_edp_eco.toml`; `eco/README.md` says what has run and what
+  failed. `make signoff` does not build or judge it yet.
+
 Items that `signoff` judged and missed stand in `signoff/pending`, one row
 each, with the figure; after route-8 only the project's own timed
 mode-switch test is there.

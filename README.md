@@ -133,9 +133,10 @@ utilization report and the scan shift simulation of all eight chains on the
 placed netlist, each with its test on a spoiled input, and the four-state
 simulation.
 It ends with a line `checks: N passed, N failed`; in a clean clone with an
-empty HOME, `.ci/run` passed 17 of 17 in 22.5 minutes (commit 8240c06, before
-the random-start check was added), and the CI run of commit b6cc9fb passed in
-1,216 seconds.
+empty HOME, `.ci/run` of commit 2b91928 passed 18 of 18 in 86 minutes with
+`CI_CORES=6` on a machine busy with other runs (76 of them in sign-off's
+function groups, whose C++ builds of the bench take 25 to 40 minutes each
+there); commit 8240c06 passed 17 of 17 in 22.5 minutes on a quieter machine.
 
 `make signoff` rebuilds everything from committed files: the layout (clock
 tree, repair passes, routing, repair on the routed database, fill and GDS),

@@ -174,65 +174,79 @@ module purcell_edp_tb;
   // Errors by kind: the message with each figure (a run of digits, hex digits, x, z, '_' and '.' that holds a
   // decimal digit) replaced by '#'
   localparam int ERROR_KINDS = 64;
-  string error_kind [0:ERROR_KINDS-1];
-  int error_kind_count [0:ERROR_KINDS-1];
-  int error_kinds;
-  int error_kinds_lost;
 
-  function automatic bit figure_char(input byte c);
-    return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F") || c == "x" || c == "z"
-           || c == "X" || c == "Z" || c == "_" || c == ".";
-  endfunction
+  // The tally is an object, so that each of the bench's error calls is one method call in the compiled bench and
+  // not a copy of these loops
+  class error_tally;
+    string kind [0:ERROR_KINDS-1];
+    int kind_count [0:ERROR_KINDS-1];
+    int kinds;
+    int kinds_lost;
 
-  function automatic string kind_of(input string message);
-    string kind;
-    string token;
-    bit digit;
-    byte c;
-    kind = "";
-    token = "";
-    digit = 1'b0;
-    for (int index = 0; index <= message.len(); index++) begin
-      c = 8'h00;
-      if (index < message.len()) c = message[index];
-      if (index < message.len() && figure_char(c)) begin
-        token = {token, string'(c)};
-        if (c >= "0" && c <= "9") digit = 1'b1;
-      end
-      else begin
-        if (digit) kind = {kind, "#"};
-        else kind = {kind, token};
-        if (index < message.len()) kind = {kind, string'(c)};
-        token = "";
-        digit = 1'b0;
-      end
-    end
-    return kind;
-  endfunction
+    static function bit figure_char(input byte c);
+      return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F") || c == "x" || c == "z"
+             || c == "X" || c == "Z" || c == "_" || c == ".";
+    endfunction
 
-  function automatic void count_kind(input string message);
-    string kind;
-    kind = kind_of(message);
-    for (int index = 0; index < error_kinds; index++) begin
-      if (error_kind[index] == kind) begin
-        error_kind_count[index]++;
-        return;
+    static function string kind_of(input string message);
+      string kind;
+      string token;
+      bit digit;
+      byte c;
+      kind = "";
+      token = "";
+      digit = 1'b0;
+      for (int index = 0; index <= message.len(); index++) begin
+        c = 8'h00;
+        if (index < message.len()) c = message[index];
+        if (index < message.len() && figure_char(c)) begin
+          token = {token, string'(c)};
+          if (c >= "0" && c <= "9") digit = 1'b1;
+        end
+        else begin
+          if (digit) kind = {kind, "#"};
+          else kind = {kind, token};
+          if (index < message.len()) kind = {kind, string'(c)};
+          token = "";
+          digit = 1'b0;
+        end
       end
-    end
-    if (error_kinds < ERROR_KINDS) begin
-      error_kind[error_kinds] = kind;
-      error_kind_count[error_kinds] = 1;
-      error_kinds++;
-    end
-    else error_kinds_lost++;
-  endfunction
+      return kind;
+    endfunction
+
+    function void count(input string message);
+      string message_kind;
+      message_kind = kind_of(message);
+      for (int index = 0; index < kinds; index++) begin
+        if (kind[index] == message_kind) begin
+          kind_count[index]++;
+          return;
+        end
+      end
+      if (kinds < ERROR_KINDS) begin
+        kind[kinds] = message_kind;
+        kind_count[kinds] = 1;
+        kinds++;
+      end
+      else kinds_lost++;
+    endfunction
+
+    function void report();
+      for (int index = 0; index < kinds; index++) begin
+        $display("ERROR KIND %0d of: %s", kind_count[index], kind[index]);
+      end
+      if (kinds_lost != 0) $display("ERROR KIND %0d of kinds past the first %0d", kinds_lost, ERROR_KINDS);
+    endfunction
+  endclass
+
+  error_tally tally = new;
 
   function automatic void error(input string message);
     if (run_over) return;
     error_count++;
     if (error_count == 1) first_error = message;
     if (error_count <= 30) $display("ERROR %0.3f ns: %s", $realtime, message);
-    count_kind(message);
+    tally.count(message);
   endfunction
 
   function automatic void note(input string message);
@@ -241,10 +255,7 @@ module purcell_edp_tb;
 
   task automatic finish_run();
     if (run_over) return;
-    for (int index = 0; index < error_kinds; index++) begin
-      $display("ERROR KIND %0d of: %s", error_kind_count[index], error_kind[index]);
-    end
-    if (error_kinds_lost != 0) $display("ERROR KIND %0d of kinds past the first %0d", error_kinds_lost, ERROR_KINDS);
+    tally.report();
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
     run_over = 1'b1;
@@ -299,11 +310,9 @@ module purcell_edp_tb;
 
   // A bus in its change: each bit that moves is unknown
   function automatic logic [63:0] changing(input logic [63:0] now, input logic [63:0] next);
-    logic [63:0] value;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      value[bit_index] = (now[bit_index] === next[bit_index]) ? now[bit_index] : 1'bx;
-    end
-    return value;
+    logic [63:0] differ;
+    differ = now ^ next;
+    return (now & ~differ) | (differ & 64'bx);
   endfunction
 
   // AFE driver
@@ -1928,8 +1937,7 @@ module purcell_edp_tb;
     scan_in = 8'h0;
     error_count = 0;
     first_error = "";
-    error_kinds = 0;
-    error_kinds_lost = 0;
+    tally = new;
     reset_fall_time = 0.0;
     run_over = 1'b0;
     reset_acted = 1'b0;

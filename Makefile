@@ -22,6 +22,11 @@ bench:
 include flow/flow.mk
 include flow/handoff.mk
 
+# Release 1.4: the functional ECO on the released layout, in a patched copy of the sources
+include eco/source.mk
+include eco/layout.mk
+include eco/signoff.mk
+
 # Global placement alone, for CI
 .PHONY: place-gp
 place-gp:

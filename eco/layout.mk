@@ -3,7 +3,7 @@
 ECO_START_DIR ?= $(CURDIR)/build/flow/results/ihp-sg13g2/purcell_edp/base
 ECO_WORK ?= $(CURDIR)/build/eco/flow
 ECO_VARIANT ?= eco
-ECO_THREADS ?= 8
+ECO_THREADS ?= 4
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/purcell_edp/$(ECO_VARIANT)
 ECO_LOGS = $(ECO_WORK)/logs/ihp-sg13g2/purcell_edp/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/purcell_edp/$(ECO_VARIANT)
@@ -20,13 +20,13 @@ $(ECO_RESULTS)/5_2_eco_edit.odb: $(ECO_START_DIR)/6_final.odb eco/scripts/functi
 	  openroad -no_init -threads $(ECO_THREADS) -exit eco/scripts/functional_eco.tcl > $(ECO_LOGS)/5_2_eco_edit.log 2>&1
 	grep "^functional_eco: cells\|^functional_eco: nets" $(ECO_LOGS)/5_2_eco_edit.log
 
-# Detailed routing of the changed nets, and of the nets with extension points, on the start's guides
-# The router's last iteration must end with no violation: route_repair_route.tcl stops only on unrouted nets.
-$(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_2_eco_edit.odb flow/scripts/route_repair_route.tcl
+# Detailed routing of the changed nets; every other net keeps its wires and its guides from the start
+# The router's last iteration must end with no violation: eco_route.tcl stops only on unrouted nets.
+$(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_2_eco_edit.odb eco/scripts/eco_route.tcl
 	IN_DB=$< OUT_DB=$(ECO_RESULTS)/5_2_eco_routed.odb TOUCHED=$(ECO_RESULTS)/5_2_eco_touched.txt \
-	  GUIDE_DB=$(ECO_START_DIR)/6_final.odb $(ECO_ROUTING) DETAILED_ROUTE_END_ITERATION=20 REPORT_DIR=$(ECO_REPORTS) \
-	  openroad -no_init -threads $(ECO_THREADS) -exit flow/scripts/route_repair_route.tcl > $(ECO_LOGS)/5_2_eco_route.log 2>&1
-	grep "^route_repair_route\|Number of violations" $(ECO_LOGS)/5_2_eco_route.log | tail -3
+	  START_DB=$(ECO_START_DIR)/6_final.odb $(ECO_ROUTING) DETAILED_ROUTE_END_ITERATION=20 REPORT_DIR=$(ECO_REPORTS) \
+	  openroad -no_init -threads $(ECO_THREADS) -exit eco/scripts/eco_route.tcl > $(ECO_LOGS)/5_2_eco_route.log 2>&1
+	grep "^eco_route\|Number of violations" $(ECO_LOGS)/5_2_eco_route.log | tail -3
 	grep "Number of violations" $(ECO_LOGS)/5_2_eco_route.log | tail -1 | grep -q "= 0\.$$"
 	cp $(ECO_START_DIR)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	cp $(ECO_RESULTS)/5_2_eco_routed.odb $@
@@ -37,7 +37,7 @@ define ECO_COUNTS
 	  -e 's/^functional_eco: cells moved \([0-9][0-9]*\)$$/cells_moved \1/p' \
 	  -e 's/^functional_eco: nets changed \([0-9][0-9]*\)$$/nets_changed \1/p' \
 	  $(ECO_LOGS)/5_2_eco_edit.log > $(ECO_REPORTS)/eco_counts.txt
-	sed -n 's/^route_repair_route: .*, \([0-9][0-9]*\) nets to route$$/nets_rerouted \1/p' $(ECO_LOGS)/5_2_eco_route.log \
+	sed -n 's/^eco_route: .*, \([0-9][0-9]*\) of them to route,.*/nets_routed \1/p' $(ECO_LOGS)/5_2_eco_route.log \
 	  >> $(ECO_REPORTS)/eco_counts.txt
 	cat $(ECO_REPORTS)/eco_counts.txt
 	test $$(wc -l < $(ECO_REPORTS)/eco_counts.txt) -eq 4

@@ -1,16 +1,18 @@
 # Release 1.4 sign-off: the ECO'd layout, judged from the patched copy's root by signoff/purcell_edp_eco.toml
 # Needs eco/source.mk and eco/layout.mk, included ahead of this file.
 
-ECO_SIGNOFF_JOBS ?= 8
+ECO_SIGNOFF_JOBS ?= 6
 ECO_SIGNOFF_RUN = signoff run signoff/purcell_edp_eco.toml -j $(ECO_SIGNOFF_JOBS)
 ECO_SIGNOFF_BUILD = $(ECO_SOURCE)/build
 
-.PHONY: eco-signoff eco-signoff-links eco-signoff-prepare eco-signoff-full eco-handoff-views
+.PHONY: eco-signoff eco-signoff-links eco-signoff-prepare eco-signoff-full eco-own-checks eco-handoff-views
 
+# Every step runs; the target fails if any failed
 eco-signoff:
 	$(MAKE) eco-synth
 	$(MAKE) eco-layout
-	status=0; $(MAKE) eco-signoff-prepare || status=1; $(MAKE) eco-signoff-full || status=1; exit $$status
+	status=0; $(MAKE) eco-signoff-prepare || status=1; \
+	  $(MAKE) -k -j2 eco-signoff-full eco-own-checks || status=1; exit $$status
 
 # The configuration reads the frozen start as build/start and the ECO's results as build/layout. Both are relative
 # links into the repository's own build folder, so the copy can be moved with it.
@@ -38,3 +40,13 @@ eco-handoff-views:
 	test -f $(ECO_SIGNOFF_BUILD)/handoff/purcell_edp_hr_slow.lib
 	mkdir -p views/eco
 	cp $(ECO_SIGNOFF_BUILD)/handoff/purcell_edp_*.lib views/eco/
+
+# The project's own checks on the ECO'd layout, run in the patched copy on the ECO's results and on the copy's
+# extraction and hand-off views. The floorplan, the placement and the tree before its repair are the start's, so
+# the floorplan, utilization and clock-report tests read the start's databases and synthesis report.
+ECO_START_REPORTS = $(subst /results/,/reports/,$(ECO_START_DIR))
+
+eco-own-checks: eco-signoff-links
+	for stage in 2_floorplan 3_place 4_cts; do ln -sfn $(ECO_START_DIR)/$$stage.odb $(ECO_RESULTS)/$$stage.odb; done
+	$(MAKE) -C $(ECO_SOURCE) own-checks FLOW_WORK=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+	  SYNTH_STAT=$(ECO_START_REPORTS)/synth_stat.txt

@@ -3,8 +3,9 @@
 ECO_HOME = $(CURDIR)/build/eco
 ECO_SOURCE = $(ECO_HOME)/src
 ECO_PATCHES = $(sort $(wildcard $(CURDIR)/eco/patches/*.patch))
-ECO_INPUTS = design.json Makefile $(shell find rtl tb model doc tests flow signoff views -type f \
-             ! -path '*/__pycache__/*' ! -name '*.pyc')
+# The committed files that the copy takes, so that files which checks write under tests/ while the copy is in use
+# (in make signoff, beside the ECO) never make it out of date
+ECO_INPUTS = $(shell git ls-files -- design.json Makefile rtl tb model doc tests flow signoff views)
 ECO_FLOW_VARIANT = eco
 ECO_SYNTH_NETLIST = $(ECO_SOURCE)/build/flow/results/ihp-sg13g2/purcell_edp/$(ECO_FLOW_VARIANT)/1_2_yosys.v
 
@@ -15,6 +16,7 @@ eco-source: $(ECO_HOME)/source.stamp
 # The copy keeps its own build folder, so that its synthesis and sign-off runs survive a refresh of the sources.
 # A hunk that does not apply exactly (no fuzz) stops the build.
 $(ECO_HOME)/source.stamp: $(ECO_PATCHES) $(ECO_INPUTS)
+	$(if $(strip $(ECO_INPUTS)),,$(error eco-source: git lists no committed files))
 	rm -f $@
 	mkdir -p $(ECO_SOURCE)
 	find $(ECO_SOURCE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +

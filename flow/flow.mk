@@ -78,12 +78,14 @@ scan-test:
 
 # The whole build and sign-off from committed files: layout, sign-off's extraction, the hand-off views (which the
 # full run compares with views/), then every sign-off group and, beside it, the project's own checks on the same
-# database. Every step runs; the target fails if any failed.
+# database, and beside both the release 1.4 ECO on that layout with its own sign-off and own checks
+# (eco/signoff.mk). Every step runs; the target fails if any failed.
 SIGNOFF_RUN = signoff run signoff/purcell_edp.toml -D variant=$(FLOW_VARIANT) -j 8
 .PHONY: signoff signoff-run signoff-prepare signoff-full own-checks
 signoff:
 	$(MAKE) layout
-	status=0; $(MAKE) signoff-prepare || status=1; $(MAKE) -k -j2 signoff-full own-checks || status=1; exit $$status
+	status=0; $(MAKE) signoff-prepare || status=1; \
+	  $(MAKE) -k -j3 --output-sync=target signoff-full own-checks eco-signoff || status=1; exit $$status
 
 signoff-run:
 	$(MAKE) signoff-prepare

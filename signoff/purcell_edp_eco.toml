@@ -11,10 +11,10 @@ odb = "build/layout/6_final.odb"
 gds = "build/layout/6_final.gds"
 
 # Frozen start and the ECO's own goals
-# The edit adds 19 cells (12 nand4, 3 nor4, 3 nor2b and a nand2b) and moves none. It changes 74 nets, but the
-# router takes 2,473 nets, because every net with extension points is routed again on its old guides, so at most
-# those 2,473 can differ from the start's wiring. The check leaves fill cells out, so the fill that the new cells
-# displaced needs no except entry.
+# The edit adds 19 cells (12 nand4, 3 nor4, 3 nor2b and a nand2b) and moves none. It changes 74 nets, 19 of them
+# new. Every other net keeps its wires, but the detailed router's repair may rip up and route again neighbours of
+# the new cells and patch wires beside them, so the goal allows as many nets again as the edit changes. The check
+# leaves fill cells out, so the fill that the new cells displaced needs no except entry.
 [frozen]
 start = "build/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -30,7 +30,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2473
+max = 148
 
 # Modes
 [[mode]]
@@ -166,8 +166,7 @@ text = ["default: local_read_data = '0;", "default: begin"]
 reason = "both case statements on setting_field run only for a settings address, which the decode limits to field codes 0 to 5 (the read case sits inside if (address_setting), and the write case is reached when settings_write holds without address_control, which needs address_setting), so the default items for codes 6 and 7 are never taken; those addresses are unmapped, and the registers run reads and writes them"
 
 # Hand-off views
-# The abstract is route-8's. The router also took port nets with extension points (scan_clk, scan_enable and
-# afe_sample[24] among them), so the timing models are the ECO'd block's own, kept in views/eco.
+# The abstract is route-8's. The timing models are the ECO'd block's own, kept in views/eco.
 [[rebuilt]]
 committed = "views/purcell_edp.lef"
 built = "build/handoff/purcell_edp.lef"

@@ -2,6 +2,9 @@
 # Landing checks: model, cases, unit benches, sign-off's function checks
 # with coverage, the flow through placement with the early sign-off and the
 # floorplan check, then the utilization and scan checks on the placed design.
+# Beside the base, the release 1.4 ECO's patched copy: its counters unit bench
+# with the saturation mutants, and sign-off's lock, design, bench and coverage
+# groups, run in the background while the base's checks run.
 # The clock tree and the clock report run in make signoff, outside CI.
 # Prints one line per check and a closing count.
 set -u
@@ -43,6 +46,51 @@ run_signoff() {
   [ $status -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$OUT/$log_name"
 }
 
+# A check in the background: started here, counted by finish_background
+start_background() {
+  local name=$1
+  shift
+  (
+    local start=$SECONDS
+    if "$@" > "$OUT/$name.log" 2>&1; then echo 0 > "$OUT/$name.status"; else echo 1 > "$OUT/$name.status"; fi
+    echo $((SECONDS - start)) > "$OUT/$name.seconds"
+  ) &
+  background_pids+=("$!")
+  background_names+=("$name")
+}
+
+finish_background() {
+  local index
+  for index in "${!background_pids[@]}"; do
+    local name=${background_names[$index]}
+    wait "${background_pids[$index]}"
+    if [ "$(cat "$OUT/$name.status" 2>/dev/null)" = 0 ]; then
+      passed=$((passed + 1))
+      echo "PASS  $name ($(cat "$OUT/$name.seconds") s, in the background)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name ($(cat "$OUT/$name.seconds" 2>/dev/null) s, in the background), last lines of $OUT/$name.log:"
+      tail -n 15 "$OUT/$name.log" | sed 's/^/      /'
+    fi
+  done
+}
+background_pids=()
+background_names=()
+
+# Sign-off's function groups on the ECO's patched copy, from the copy's root
+eco_function() {
+  make eco-source || return 1
+  local copy=build/eco/src
+  (cd "$copy" && signoff run signoff/purcell_edp.toml --only lock,design,bench,coverage -j "$ECO_CORES" \
+    --out "$ROOT/$OUT/eco_signoff_function") > "$OUT/eco_function_signoff.log" 2>&1
+  local status=$?
+  cat "$OUT/eco_function_signoff.log"
+  [ $status -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$OUT/eco_function_signoff.log"
+}
+ROOT=$PWD
+ECO_CORES=$(( CORES > 4 ? CORES / 2 : 2 ))
+
 cases_unchanged() {
   python3 tests/generate_cases.py > /dev/null || return 1
   git diff --exit-code --stat -- tests/cases
@@ -58,6 +106,9 @@ check unit_front make -C tests/unit/front run
 check unit_first_pass make -C tests/unit/first_pass all bad
 check unit_second_pass make -C tests/unit/second_pass verilator icarus
 check unit_fabric make -C tests/unit/fabric all
+
+# Release 1.4 ECO: the patched copy's function checks, in the background
+start_background eco_function eco_function
 
 # Sign-off: lock, design, bench, mutants and coverage on the RTL
 check signoff_function run_signoff function.log run signoff/purcell_edp.toml \
@@ -84,6 +135,10 @@ check scan_shift make -C tests/scan -j3 all
 
 # Four-state simulation: no control output unknown after reset
 check fourstate make -C tests/fourstate run bad
+
+# Release 1.4 ECO: the background checks, then the counters' unit bench and its saturation mutants in the copy
+finish_background
+check eco_unit make -C build/eco/src/tests/unit/counters all mutant
 
 echo "checks: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then

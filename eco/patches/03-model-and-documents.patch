@@ -30,7 +30,7 @@
  the channel (163 slew and 105 capacitance misses at the slow corner in the
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -158,7 +158,7 @@
+@@ -258,7 +258,7 @@
     * - 0x0000
       - ``ID``
       - RO
@@ -39,7 +39,7 @@
     * - 0x0001
       - ``CONTROL``
       - RW
-@@ -198,15 +198,15 @@
+@@ -298,15 +298,15 @@
     * - 0x0021
       - ``SKIPPED_SHOTS``
       - RO

@@ -155,8 +155,8 @@ took 3 hours 7 minutes, sharing the machine with other runs.
 
 - Release 1.4, the functional ECO of route-8 (saturating error counters and
   `ID` 0x4544_5002), is work in progress in `eco/` and
-  `signoff/purcell_edp_eco.toml`; `eco/README.md` says what has run and what
-  failed. `make signoff` does not build or judge it yet.
+  `signoff/purcell_edp_eco.toml`; `make signoff` builds and judges it beside
+  the base, and `eco/README.md` says what has run.
 
 Items that `signoff` judged and missed stand in `signoff/pending`, one row
 each, with the figure; after route-8 only the project's own timed
@@ -184,8 +184,9 @@ mode-switch test is there.
 - The specification's Power grid section still quotes route-3's power and
   drop (75.2 mW, 2.50 and 2.25 mV); route-8's are in the table above.
 - The routed repair reroutes every net whose wires have an extension point
-  (about 2,400 nets) in each round and in the ECO, since the detailed router
-  misreads those wires (DRT-1010) when it keeps them.
+  (about 2,400 nets) in each round, since the detailed router misread those
+  wires (DRT-1010) in route-5's repaired databases. The release 1.4 ECO keeps
+  them, and the router read route-8's final database without that error.
 - The capacitance ECO sizes standard cells only; a macro output near its
   limit (the raw buffer's A_DOUT[3], 63.94 fF against 64 fF at the slow
   corner) is left to the rounds' repair.

@@ -48,5 +48,5 @@ ECO_START_REPORTS = $(subst /results/,/reports/,$(ECO_START_DIR))
 
 eco-own-checks: eco-signoff-links
 	for stage in 2_floorplan 3_place 4_cts; do ln -sfn $(ECO_START_DIR)/$$stage.odb $(ECO_RESULTS)/$$stage.odb; done
-	$(MAKE) -C $(ECO_SOURCE) own-checks FLOW_WORK=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
-	  SYNTH_STAT=$(ECO_START_REPORTS)/synth_stat.txt
+	ln -sfn $(ECO_START_REPORTS)/synth_stat.txt $(ECO_REPORTS)/synth_stat.txt
+	$(MAKE) -C $(ECO_SOURCE) own-checks FLOW_WORK=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT)

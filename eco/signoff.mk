@@ -43,10 +43,15 @@ eco-handoff-views:
 
 # The project's own checks on the ECO'd layout, run in the patched copy on the ECO's results and on the copy's
 # extraction and hand-off views. The floorplan, the placement and the tree before its repair are the start's, so
-# the floorplan, utilization and clock-report tests read the start's databases and synthesis report.
+# the floorplan, utilization and clock-report tests read the start's databases and synthesis report. The mutant
+# equivalence proofs of tests/equiv run on the copy's RTL too: they stand in for sign-off's proof of mutant 10,
+# which the ECO's pending row names.
 ECO_START_REPORTS = $(subst /results/,/reports/,$(ECO_START_DIR))
 
 eco-own-checks: eco-signoff-links
 	for stage in 2_floorplan 3_place 4_cts; do ln -sfn $(ECO_START_DIR)/$$stage.odb $(ECO_RESULTS)/$$stage.odb; done
 	ln -sfn $(ECO_START_REPORTS)/synth_stat.txt $(ECO_REPORTS)/synth_stat.txt
-	$(MAKE) -C $(ECO_SOURCE) own-checks FLOW_WORK=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT)
+	status=0; $(MAKE) -C $(ECO_SOURCE) own-checks FLOW_WORK=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) -C $(ECO_SOURCE)/tests/equiv -j3 all > $(ECO_SOURCE)/build/own_equiv_mutants.log 2>&1 \
+	  && echo "PASS  equiv-mutants" || { echo "FAIL  equiv-mutants ($(ECO_SOURCE)/build/own_equiv_mutants.log)"; status=1; }; \
+	exit $$status

@@ -16,3 +16,20 @@ purcell_edp,setup_slack_ns,0.03846
 purcell_edp,synth_cells,49029
 purcell_edp,timed_endpoints,51185
 purcell_edp,wire_length_um,3.53597e+06
+purcell_edp_eco,bench_gain_step_cycles,2
+purcell_edp_eco,bench_hr_msps,560.004
+purcell_edp_eco,bench_lr_msps,400
+purcell_edp_eco,cell_area_um2,774061
+purcell_edp_eco,core_area_um2,2.00818e+06
+purcell_edp_eco,die_area_um2,2.0702e+06
+purcell_edp_eco,die_aspect,1.4884
+purcell_edp_eco,excepted_endpoints,12280
+purcell_edp_eco,exceptions,18
+purcell_edp_eco,hold_slack_ns,0.061504
+purcell_edp_eco,max_delays_ns,7
+purcell_edp_eco,period_ns,7.1428
+purcell_edp_eco,power_mw,75.8614
+purcell_edp_eco,setup_slack_ns,0.038401
+purcell_edp_eco,synth_cells,48957
+purcell_edp_eco,timed_endpoints,51185
+purcell_edp_eco,wire_length_um,3.53895e+06

@@ -136,9 +136,11 @@ check scan_shift make -C tests/scan -j3 all
 # Four-state simulation: no control output unknown after reset
 check fourstate make -C tests/fourstate run bad
 
-# Release 1.4 ECO: the background checks, then the counters' unit bench and its saturation mutants in the copy
+# Release 1.4 ECO: the background checks, then the counters' unit bench and its saturation mutants, and the mutant
+# equivalence proofs, in the copy
 finish_background
 check eco_unit make -C build/eco/src/tests/unit/counters all mutant
+check eco_equiv_mutants make -C build/eco/src/tests/equiv -j3 all
 
 echo "checks: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then

@@ -131,12 +131,17 @@ that no bench run can catch (`tests/equiv`), the flow through placement with
 `signoff run --early` on the placed database and the floorplan check, the
 utilization report and the scan shift simulation of all eight chains on the
 placed netlist, each with its test on a spoiled input, and the four-state
-simulation.
+simulation. Beside these, in the background, it builds the release 1.4 ECO's
+patched copy (`make eco-source`) and runs `signoff run --only
+lock,design,bench,coverage` there, then the copy's counters unit bench with
+its saturation mutants and the mutant equivalence proofs on the copy's RTL.
 It ends with a line `checks: N passed, N failed`; in a clean clone with an
-empty HOME, `.ci/run` of commit 2b91928 passed 18 of 18 in 86 minutes with
-`CI_CORES=6` on a machine busy with other runs (76 of them in sign-off's
-function groups, whose C++ builds of the bench take 25 to 40 minutes each
-there); commit 8240c06 passed 17 of 17 in 22.5 minutes on a quieter machine.
+empty HOME, `.ci/run` of commit 21f726a passed 20 of 20 in 29.5 minutes with
+`CI_CORES=6`, on a machine that was also running a release build and an ECO
+sign-off (load about 20 on 15 cores); sign-off's function groups took 17
+minutes there and the patched copy's 14 minutes beside them (the copy's
+equivalence proofs, added after that trial, took 4 minutes alone). Commit
+2b91928, whose bench compiled to 85 MB of C++, took 86 minutes.
 
 `make signoff` rebuilds everything from committed files: the layout (clock
 tree, repair passes, routing, repair on the routed database, fill and GDS),

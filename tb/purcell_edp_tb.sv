@@ -175,8 +175,11 @@ module purcell_edp_tb;
   // decimal digit) replaced by '#'
   localparam int ERROR_KINDS = 64;
 
-  // The tally is an object, so that each of the bench's error calls is one method call in the compiled bench and
-  // not a copy of these loops
+`ifdef VERILATOR
+  // The Verilator build copies a function's body into each caller, and the bench's main process holds over a
+  // thousand error calls once its tasks are copied in: as an object's methods the tally is called, not copied.
+  // Icarus Verilog, which runs the timed tests, keeps no arrays in a class, so it takes the module's arrays and
+  // functions below.
   class error_tally;
     string kind [0:ERROR_KINDS-1];
     int kind_count [0:ERROR_KINDS-1];
@@ -240,13 +243,73 @@ module purcell_edp_tb;
   endclass
 
   error_tally tally = new;
+`else
+  string error_kind [0:ERROR_KINDS-1];
+  int error_kind_count [0:ERROR_KINDS-1];
+  int error_kinds;
+  int error_kinds_lost;
+
+  function automatic bit figure_char(input byte c);
+    return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F") || c == "x" || c == "z"
+           || c == "X" || c == "Z" || c == "_" || c == ".";
+  endfunction
+
+  function automatic string kind_of(input string message);
+    string kind;
+    string token;
+    bit digit;
+    byte c;
+    kind = "";
+    token = "";
+    digit = 1'b0;
+    for (int index = 0; index <= message.len(); index++) begin
+      c = 8'h00;
+      if (index < message.len()) c = message[index];
+      if (index < message.len() && figure_char(c)) begin
+        token = {token, string'(c)};
+        if (c >= "0" && c <= "9") digit = 1'b1;
+      end
+      else begin
+        if (digit) kind = {kind, "#"};
+        else kind = {kind, token};
+        if (index < message.len()) kind = {kind, string'(c)};
+        token = "";
+        digit = 1'b0;
+      end
+    end
+    return kind;
+  endfunction
+
+  function automatic void count_kind(input string message);
+    string kind;
+    kind = kind_of(message);
+    for (int index = 0; index < error_kinds; index++) begin
+      if (error_kind[index] == kind) begin
+        error_kind_count[index]++;
+        return;
+      end
+    end
+    if (error_kinds < ERROR_KINDS) begin
+      error_kind[error_kinds] = kind;
+      error_kind_count[error_kinds] = 1;
+      error_kinds++;
+    end
+    else error_kinds_lost++;
+  endfunction
+
+`endif
+
 
   function automatic void error(input string message);
     if (run_over) return;
     error_count++;
     if (error_count == 1) first_error = message;
     if (error_count <= 30) $display("ERROR %0.3f ns: %s", $realtime, message);
+`ifdef VERILATOR
     tally.count(message);
+`else
+    count_kind(message);
+`endif
   endfunction
 
   function automatic void note(input string message);
@@ -255,7 +318,14 @@ module purcell_edp_tb;
 
   task automatic finish_run();
     if (run_over) return;
+`ifdef VERILATOR
     tally.report();
+`else
+    for (int index = 0; index < error_kinds; index++) begin
+      $display("ERROR KIND %0d of: %s", error_kind_count[index], error_kind[index]);
+    end
+    if (error_kinds_lost != 0) $display("ERROR KIND %0d of kinds past the first %0d", error_kinds_lost, ERROR_KINDS);
+`endif
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
     run_over = 1'b1;
@@ -1937,7 +2007,12 @@ module purcell_edp_tb;
     scan_in = 8'h0;
     error_count = 0;
     first_error = "";
+`ifdef VERILATOR
     tally = new;
+`else
+    error_kinds = 0;
+    error_kinds_lost = 0;
+`endif
     reset_fall_time = 0.0;
     run_over = 1'b0;
     reset_acted = 1'b0;

@@ -9,7 +9,7 @@
  
    localparam logic [31:0] CONTROL_MODE = 32'h1;
    localparam logic [31:0] CONTROL_WINDOW = 32'h2;
-@@ -1843,8 +1843,8 @@
+@@ -1913,8 +1913,8 @@
      if (expected_count * passes > 300 && dropped == 0) error("full stall dropped no record");
      note($sformatf("full stall over %0d passes: %0d records received, %0d dropped", passes, records_received, dropped));
      reg_expect(ADDRESS_SHOTS, 32'(int'(counters[0]) * passes % 65536), "SHOTS after the full stall");

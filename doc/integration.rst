@@ -785,6 +785,17 @@ The release carries the items that are still open when it is cut:
 Release
 =======
 
+Release 1.4 is a functional ECO on route-8 (release run rel-8): the error
+counters ``SKIPPED_SHOTS``, ``DROPPED_RECORDS`` and ``OVERFLOW_SHOTS`` stop at
+0xFFFF until ``rst_n`` or the core-only reset, and ``ID`` reads 0x4544_5002.
+Its outline, pins, clock tree and placement are route-8's, with 19 cells
+added; its abstract is ``views/purcell_edp.lef`` and its timing models are in
+``views/eco/``. Its register behaviour is stated in the patched copies of the
+specification and interface that ``make eco-source`` builds
+(``build/eco/src/doc``); ``eco/README.md`` and the run record Release 1.4
+give the rest. The tables of these notes are route-8's; the ECO moves setup
+and hold by under 1 ps (run record Release 1.4, section Before and after).
+
 These notes describe release 1.3: the testbench of commit ad2c894 and the
 records of its runs, which the README's section Release 1.3 names.
 Its layout is route-8, built from commit 9282d8e by release run rel-7.

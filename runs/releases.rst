@@ -8,6 +8,21 @@ The newest release comes first.
 Every run is listed in the Run table, and the sign-off lines of each release
 run are in Closure after the first pass, in the section of its route.
 
+Release 1.4
+===========
+
+Release 1.4 is a functional ECO on route-8's final database: the three error
+counters stop at 0xFFFF, and ``ID`` reads 0x4544_5002. Its layout is route-8
+with 19 added cells and 107 nets routed again, built by ``make signoff``
+beside route-8 itself (release run rel-8); the patches, the edit script and
+its sign-off configuration are in ``eco/`` and ``signoff/purcell_edp_eco.toml``.
+The frozen design's RTL, scripts and documents are release 1.3's; its bench
+changed only in how Verilator compiles it (commits f037717 and 339a621, with
+run logs equal to release 1.3's), and rel-8's route-8 database equals rel-7's
+bit for bit. Its timing models are in
+``views/eco``; the abstract is route-8's. Records: Release 1.4: functional
+ECO on route-8.
+
 Release 1.3
 ===========
 

@@ -329,3 +329,48 @@ Run table
      -
      - bench 18/18, gatesim 24/24, coverage 100%/100%, mutants 26/30 and 17/20
      - release13.rst
+   * - bench-fix
+     - sign-off's lock, design, bench, coverage and mutants with the bench of f037717 (unknown-while-changing on whole vectors, error tally as a class), scratch copy, -j6: 13 minutes
+     -
+     -
+     -
+     -
+     -
+     - bench 18/18 (run logs equal to ad2c894's but for file lines and wall time), coverage 100%/100%, mutants 26/30 and 17/20
+     - README (Test command)
+   * - eco-4
+     - trial: release 1.4's ECO (``make eco-signoff`` and ``make eco-own-checks``) on rel-7's route-8 database, 4 threads; whole sign-off of ``purcell_edp_eco``
+     - +0.038 (hr slow)
+     - 0
+     - +0.062 (fast)
+     - 0 (incremental global routing)
+     - 0 (router and DRC)
+     - 774,061 um2 of cells, 66.98%, 48,854 cells
+     - release14.rst
+   * - ci-21f726a
+     - ``.ci/run`` in a clean clone of 21f726a with an empty HOME, CI_CORES=6, beside rel-8 and eco-4 (load about 20)
+     -
+     -
+     -
+     -
+     -
+     - 20 of 20 checks in 29.5 minutes
+     - README (Test command)
+   * - rel-8
+     - release 1.4: ``make signoff`` from a clean clone of 21f726a (brought to 6a7ece4 before the ECO stage): route-8 again, bit for bit, and the functional ECO on it; route-8 SIGNOFF PASS, ECO SIGNOFF OPEN (mutants, ``tool:`` row)
+     - +0.038 (hr slow), ECO +0.038
+     - 0
+     - +0.061 (fast), ECO +0.062
+     - 0
+     - 0 (router and DRC)
+     - route-8 773,862 um2, 48,835 cells; ECO 774,061 um2, 66.98%, 48,854 cells (19 added, 107 nets rerouted)
+     - release14.rst
+   * - tm14
+     - release 1.4: the timed mode-switch tests and their spoiled-netlist runs on rel-8's route-8 and ECO databases with the bench of 339a621
+     -
+     -
+     -
+     -
+     -
+     - low phase 3.568 / 3.567 ns (slow) and 3.555 ns (fast) at ``scan_clock_observe``: the one miss, on both
+     - release14.rst

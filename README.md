@@ -16,22 +16,45 @@ what the SoC team needs to integrate it in `doc/integration.rst`.
 
 ![Routed layout, route-8](runs/layout.png)
 
-**Status: SIGNOFF PASS; the timed mode-switch test still misses, and the
-block is not accepted on it.** The block is signed off by the installed
-`signoff` command, and only `SIGNOFF PASS` counts. Release 1.3 is route-8's
-layout (run rel-7) judged again with the corrected testbench. Its routed
-database passed a whole `signoff run` with `SIGNOFF PASS` in hr, lr and shift
-(rel-7: 31 groups passed; frozen, levels and faults had nothing to judge),
-and sign-off's function groups pass with the release 1.3 bench (run fn13).
+**Status: route-8 SIGNOFF PASS; the release 1.4 ECO SIGNOFF OPEN on one
+`tool:` row; the timed mode-switch test still misses, and the block is not
+accepted on it.** The block is signed off by the installed `signoff` command,
+and only `SIGNOFF PASS` counts. Release 1.4 is a functional ECO on route-8's
+routed database (saturating error counters, `ID` 0x4544_5002), built and
+judged by `make signoff` from a clean clone beside route-8 itself (release
+run rel-8). Route-8 passed its whole `signoff run` again with `SIGNOFF PASS`
+(rel-8: 30 groups passed; lock, frozen, levels and faults had nothing to
+judge), its database equal to rel-7's bit for bit. The ECO's run of
+`signoff/purcell_edp_eco.toml` ended `SIGNOFF OPEN`: every group passed but
+mutants, where sign-off's proof of one equivalent mutant stops at its fixed
+CPU limit on the patched RTL (25 of 30 caught, bar 26); the project's own
+proof stands in, and the row is in `signoff/pending`.
 The statement of work also accepts the block only with a clean mode-switch
-test, and the project's timed run of it on the routed netlist misses: every
-low phase of the core clock, with or without a switch, is short of 3.571 ns,
-by 3 to 16 ps at `scan_clock_observe` and 30 to 59 ps at the core scan mux
-output, which is the clock path's rise/fall difference; the switches add no
-shortening. With ADC clocks of exactly 50%, the target needs rise and fall
-delays equal to the picosecond at both corners. The item awaits the
-statement of work's owner; it is listed in `signoff/pending` and under Open
-items.
+test, and the project's timed run of it on the routed netlist misses, on
+route-8 and on the ECO alike: every low phase of the core clock, with or
+without a switch, is short of 3.571 ns, by 3 to 16 ps at
+`scan_clock_observe` and 30 to 59 ps at the core scan mux output, which is
+the clock path's rise/fall difference; the switches add no shortening. With
+ADC clocks of exactly 50%, the target needs rise and fall delays equal to the
+picosecond at both corners. The item awaits the statement of work's owner;
+it is listed in `signoff/pending` and under Open items.
+
+## Release 1.4
+
+| Item | Value |
+|---|---|
+| Release commit | the commit that adds the release 1.4 records (`runs/release14.rst`) on top of 339a621 |
+| Release run | rel-8: `make signoff` from a clean clone of 21f726a, brought to 6a7ece4 before its ECO stage began (the newer commits changed only the ECO's own checks, its record rows and pending row, the CI script and documents), 165 minutes; route-8's database and netlist came out equal to rel-7's bit for bit. Its timed mode-switch targets failed on both layouts because Icarus Verilog crashed on the bench's new class; run tm14 repeated them with the bench of 339a621 |
+| Change | error counters `SKIPPED_SHOTS`, `DROPPED_RECORDS`, `OVERFLOW_SHOTS` stop at 0xFFFF until `rst_n` or the core-only reset; `ID` 0x4544_5002; patches in `eco/patches` |
+| ECO | `eco/scripts/functional_eco.tcl` and `eco/scripts/eco_route.tcl` on route-8's final database: 19 cells added, 0 moved, 74 nets changed and routed in detail, 0 router violations; the ECO's database equals trial eco-4's bit for bit |
+| Frozen figures | ports, pins, pin order, outline, clock tree, placement: 0 changes each; cells_added 19 (goal 19), cells_removed 0, cells_resized 0, cells_moved 0 (goal 0), nets_rerouted 107 (goal at most 148) |
+| Equivalence | `equiv` against the patched RTL's synthesized netlist: 101 of 101 outputs, 5,500 of 5,500 registers' next states, 5,497 clocks and resets, 1,894 macro inputs proved equal; `rtl` against the patched RTL: 5,653 of 5,653 registers proved |
+| Sign-off, route-8 | SIGNOFF PASS, 30 groups passed (rel-8) |
+| Sign-off, ECO | SIGNOFF OPEN: 30 groups passed, mutants open on the `tool:` row `purcell_edp_eco:mutants` (25 of 30 and 17 of 20; `tests/equiv` on the patched copy proves the undecided mutant equivalent) |
+| Timing, ECO | setup +0.0384 ns (hr, slow), hold +0.0615 ns; route-8 +0.0385 and +0.0612 |
+| Own checks | on route-8 and on the ECO (rel-8, timed tests tm14): all pass but the timed mode-switch test, the listed miss (shortest low phase 3.568 ns on route-8 and 3.567 ns on the ECO at `scan_clock_observe`, slow corner; 3.555 ns fast on both); the ECO's run adds the mutant equivalence proofs on the patched copy (8 of 8) |
+| Views | `views/` holds route-8's abstract and timing models (releases 1.2 and 1.3); `views/eco/` holds the ECO'd block's timing models (release 1.4), whose abstract is route-8's |
+| Records | `runs/release14.rst`, with the before-and-after table; `eco/README.md`; release history in `runs/releases.rst` |
 
 ## Release 1.3
 
@@ -54,8 +77,9 @@ and `runs/closure.rst` holds their sign-off records.
 ## Results
 
 Figures are from route-8 (release run rel-7) unless the run column says
-otherwise; sign-off figures are the same in eco-cap-1's record run, on the same
-database. The run records are in `runs/`, the closure of route-1's misses
+otherwise; sign-off figures are the same in eco-cap-1's record run and in
+release run rel-8, on the same database, but for power. The ECO of release
+1.4 is compared with route-8 in `runs/release14.rst`. The run records are in `runs/`, the closure of route-1's misses
 in `runs/closure.rst`.
 
 | Target | Limit | Measured | Run |
@@ -78,7 +102,7 @@ in `runs/closure.rst`.
 | Setup, every mode, slow corner | no miss | +0.038 ns (hr), +0.095 ns (lr) | `signoff` slack |
 | Hold, every mode and corner | no miss | +0.061 ns | `signoff` slack |
 | Slew and capacitance | no miss | every limit met; closest: the raw buffer macro's A_DOUT[3] at 63.94 fF against 64 fF (slow) | `signoff` electrical |
-| Power, HR workload | (reported) | 75.3 mW | `signoff` power |
+| Power, HR workload | (reported) | 75.9 mW with the bench of f037717 (rel-7: 75.3 mW with the earlier bench; the figure follows the workload run's activity, and the cause of the 0.8% was not traced) | `signoff` power, rel-8 |
 | Static IR drop per rail | 3% | 0.40% (4.79 mV) on VDD, 0.19% (2.29 mV) on VSS | `signoff` ir |
 | Template read paths (review R7), slow corner, hr | no miss | +0.267 ns worst of 96 | STA on route-3 with sign-off's SPEF |
 | LVS, antennas, grid, gate-level runs, clocks, crossings, equivalence, macros | pass | pass | `signoff` |
@@ -158,10 +182,15 @@ took 3 hours 7 minutes, sharing the machine with other runs.
 
 ## Open items
 
-- Release 1.4, the functional ECO of route-8 (saturating error counters and
-  `ID` 0x4544_5002), is work in progress in `eco/` and
-  `signoff/purcell_edp_eco.toml`; `make signoff` builds and judges it beside
-  the base, and `eco/README.md` says what has run.
+- Release 1.4's sign-off ends `SIGNOFF OPEN` on the `tool:` row
+  `purcell_edp_eco:mutants`: sign-off's proof that mutant 10
+  (`u_matched_filter.stage_number` left without reset) changes no output
+  stops at its fixed 21 s of CPU on the patched RTL, at patience 4 and 8, so
+  25 of 30 mutants count as caught against a bar of 26; on the base's RTL the
+  same proof ends in 3.4 s. The project's `tests/equiv` proves the change
+  equivalent on the patched copy (`make eco-own-checks`, CI) and stands in.
+  No test can catch an equivalent mutant, and the draw is the base's but for
+  one caught mutant in the new logic.
 
 Items that `signoff` judged and missed stand in `signoff/pending`, one row
 each, with the figure; after route-8 only the project's own timed

@@ -128,8 +128,9 @@ cells). The outline stays the one derived at the freeze.
 | `model/` | the bit-exact Python reference model |
 | `tests/` | the case generator and its cases, model tests, unit benches, equivalence proofs, scan, four-state and timed mode-switch tests, the CI script |
 | `flow/` | OpenROAD-flow-scripts configuration, SDC per mode, floorplan, grid, placement, scan, repair and hand-off scripts |
-| `signoff/` | the sign-off configuration, the locked limits and the pending rows |
-| `views/` | the committed abstract (LEF) and timing models (Liberty), which `signoff` compares with a fresh `make handoff` |
+| `signoff/` | the sign-off configurations (`purcell_edp.toml` for route-8, `purcell_edp_eco.toml` for the release 1.4 ECO), the locked limits and the pending rows |
+| `eco/` | the release 1.4 ECO: patches to the sources, the database edit and routing scripts, the make fragments that build and judge it (`eco/README.md`) |
+| `views/` | the committed abstract (LEF) and timing models (Liberty) of route-8, and in `views/eco/` the ECO'd block's timing models, which `signoff` compares with a fresh `make handoff` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -175,10 +176,18 @@ insertion and skew with sign-off's extraction, utilization, scan shift on the
 final netlist, the hand-off model check, the timed mode-switch test, the
 reset propagation to the outputs against the bench's limits, the four-state
 test and the floorplan check), each with its test on a spoiled input.
+Beside the sign-off and the own checks it builds and judges the release 1.4
+ECO (`make eco-signoff`, `eco/README.md`): the patched copy, its synthesis,
+the edit and routing on route-8's database, fill and GDS, extraction and
+hand-off views in the copy, the whole run of `signoff/purcell_edp_eco.toml`
+and the own checks on the ECO'd layout. The target exits non-zero while an
+own check misses (the timed mode-switch test) or a verdict is not
+`SIGNOFF PASS`.
 It took about 3.5 hours on 8 cores for rel-3 and 2 hours 20 minutes for
 rel-4, whose routed repair still routed every signal net again after each
 round. rel-7, with the incremental routed repair and the capacitance ECO,
-took 3 hours 7 minutes, sharing the machine with other runs.
+took 3 hours 7 minutes, sharing the machine with other runs; rel-8, with the
+ECO and the faster bench build, 2 hours 45 minutes.
 
 ## Open items
 

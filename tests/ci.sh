@@ -81,6 +81,7 @@ background_names=()
 # Sign-off's function groups on the ECO's patched copy, from the copy's root
 eco_function() {
   make eco-source || return 1
+  touch "$OUT/eco_source.done"
   local copy=build/eco/src
   (cd "$copy" && signoff run signoff/purcell_edp.toml --only lock,design,bench,coverage -j "$ECO_CORES" \
     --out "$ROOT/$OUT/eco_signoff_function") > "$OUT/eco_function_signoff.log" 2>&1
@@ -89,7 +90,22 @@ eco_function() {
   [ $status -eq 0 ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$OUT/eco_function_signoff.log"
 }
 ROOT=$PWD
+rm -f "$OUT/eco_source.done"
 ECO_CORES=$(( CORES > 4 ? CORES / 2 : 2 ))
+
+# The patched copy's mutant equivalence proofs, once eco_function has built the copy
+eco_equiv_mutants() {
+  local waited=0
+  until [ -f "$OUT/eco_source.done" ]; do
+    if [ $waited -ge 900 ]; then
+      echo "no patched copy after $waited s"
+      return 1
+    fi
+    sleep 5
+    waited=$((waited + 5))
+  done
+  make -C build/eco/src/tests/equiv -j3 all
+}
 
 cases_unchanged() {
   python3 tests/generate_cases.py > /dev/null || return 1
@@ -107,8 +123,11 @@ check unit_first_pass make -C tests/unit/first_pass all bad
 check unit_second_pass make -C tests/unit/second_pass verilator icarus
 check unit_fabric make -C tests/unit/fabric all
 
-# Release 1.4 ECO: the patched copy's function checks, in the background
+# In the background: the release 1.4 ECO's patched copy with its function checks and its mutant equivalence
+# proofs, and the base's equivalence proofs of the mutants that the bench cannot reach
 start_background eco_function eco_function
+start_background eco_equiv_mutants eco_equiv_mutants
+start_background equiv_mutants make -C tests/equiv -j3 all
 
 # Sign-off: lock, design, bench, mutants and coverage on the RTL
 check signoff_function run_signoff function.log run signoff/purcell_edp.toml \
@@ -116,9 +135,6 @@ check signoff_function run_signoff function.log run signoff/purcell_edp.toml \
 
 # Resets from random start states on the bench that sign-off built (90 runs of +test=resets)
 check random_start tests/random_start/sweep.sh "$OUT/signoff_function/bench/obj/bench" "$OUT/random_start"
-
-# Equivalence at the unit outputs of the mutants that the bench cannot reach
-check equiv_mutants make -C tests/equiv -j3 all
 
 # Flow through placement, then the early sign-off and the floorplan check
 PLACED=build/flow/results/ihp-sg13g2/purcell_edp/base/3_place.odb
@@ -136,11 +152,9 @@ check scan_shift make -C tests/scan -j3 all
 # Four-state simulation: no control output unknown after reset
 check fourstate make -C tests/fourstate run bad
 
-# Release 1.4 ECO: the background checks, then the counters' unit bench and its saturation mutants, and the mutant
-# equivalence proofs, in the copy
+# The background checks, then the release 1.4 ECO's counters unit bench and its saturation mutants, in the copy
 finish_background
 check eco_unit make -C build/eco/src/tests/unit/counters all mutant
-check eco_equiv_mutants make -C build/eco/src/tests/equiv -j3 all
 
 echo "checks: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then

@@ -374,3 +374,12 @@ Run table
      -
      - low phase 3.568 / 3.567 ns (slow) and 3.555 ns (fast) at ``scan_clock_observe``: the one miss, on both
      - release14.rst
+   * - ci-b309a6d
+     - ``.ci/run`` in a clean clone of b309a6d with an empty HOME, CI_CORES=6, on a quiet machine (both equivalence proof sets and the patched copy's function groups in the background)
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 checks in 24.2 minutes
+     - README (Test command)

@@ -151,21 +151,20 @@ This runs the model tests, checks that the committed cases equal a fresh run
 of the generator, runs the unit benches, runs `signoff run --only
 lock,design,bench,mutants,coverage`, the 90 random-start runs of
 `+test=resets` on the bench that sign-off built (`tests/random_start`), the
-equivalence proofs of the mutants
-that no bench run can catch (`tests/equiv`), the flow through placement with
-`signoff run --early` on the placed database and the floorplan check, the
-utilization report and the scan shift simulation of all eight chains on the
-placed netlist, each with its test on a spoiled input, and the four-state
-simulation. Beside these, in the background, it builds the release 1.4 ECO's
-patched copy (`make eco-source`) and runs `signoff run --only
-lock,design,bench,coverage` there, then the copy's counters unit bench with
-its saturation mutants and the mutant equivalence proofs on the copy's RTL.
+flow through placement with `signoff run --early` on the placed database and
+the floorplan check, the utilization report and the scan shift simulation of
+all eight chains on the placed netlist, each with its test on a spoiled
+input, and the four-state simulation. In the background beside these it runs
+the equivalence proofs of the mutants that no bench run can catch
+(`tests/equiv`), builds the release 1.4 ECO's patched copy (`make
+eco-source`), runs `signoff run --only lock,design,bench,coverage` and the
+same equivalence proofs there, and last the copy's counters unit bench with
+its saturation mutants.
 It ends with a line `checks: N passed, N failed`; in a clean clone with an
-empty HOME, `.ci/run` of commit 21f726a passed 20 of 20 in 29.5 minutes with
-`CI_CORES=6`, on a machine that was also running a release build and an ECO
-sign-off (load about 20 on 15 cores); sign-off's function groups took 17
-minutes there and the patched copy's 14 minutes beside them (the copy's
-equivalence proofs, added after that trial, took 4 minutes alone). Commit
+empty HOME, `.ci/run` of commit b309a6d passed 21 of 21 in 24.2 minutes with
+`CI_CORES=6` on a quiet machine (sign-off's function groups 14.5 minutes, the
+patched copy's 11.6 beside them). Commit 21f726a passed 20 of 20 in 29.5
+minutes beside a release build (load about 20 on 15 cores), and commit
 2b91928, whose bench compiled to 85 MB of C++, took 86 minutes.
 
 `make signoff` rebuilds everything from committed files: the layout (clock

@@ -88,3 +88,8 @@ stated otherwise; its status is in the README's results table.
      - medium
      - After ``rst_n`` the input stage is disarmed until a ``CONTROL`` write has been applied; the AFE is quiet until ``STATUS.armed``.
      - ``reset_lr``
+   * - S5
+     - An AFE that is reset with the SoC stops ``adc_lr_clk`` at the reset while LR is in effect. If it stops high, the LR clock gate's latch stays closed and holds the core clock high, so the core cannot leave reset until ``adc_lr_clk`` falls. The plan did not say which ADC clock may stop.
+     - medium
+     - The specification states it (section Clocking): ``adc_lr_clk`` may stop only in its low phase, while ``rst_n`` is low or HR is in effect, and runs again before LR is requested. ``rst_n`` clears the LR chain without an ``adc_lr_clk`` edge. The cases that are not allowed are listed in the integration notes.
+     - ``resets`` (``adc_lr_clk`` stopped in HR and through ``rst_n``; stopped within ``rst_n`` in LR and through a case in HR; then a switch to LR and back)

@@ -170,6 +170,43 @@ switch).
 ``scan_clock_observe`` forwards the core clock for measuring its phases.
 It is not part of the insertion figures and should clock no SoC logic.
 
+Stopped ADC clocks
+------------------
+
+An AFE that is reset with the SoC and comes up in HR may stop ``adc_lr_clk``.
+It may stop in its low phase while ``rst_n`` is low or while HR is in
+effect, and must run again before the SoC writes ``CONTROL.mode`` for LR
+(Purcell-EDP specification, section Clocking).
+``rst_n`` clears the LR enable chain without an ``adc_lr_clk`` edge, so the
+HR chain starts the core clock as usual after the reset.
+The testbench's ``resets`` run stops ``adc_lr_clk`` in HR and holds it through
+``rst_n``, then stops it within ``rst_n`` in LR and keeps it stopped through a
+whole case in HR, and after each it switches to LR and back.
+Every other stop is outside what the block supports:
+
+.. list-table:: ADC clock stops that are not allowed
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - What the block does
+     - Reason
+   * - ``adc_lr_clk`` stops high while LR is in effect, with or without ``rst_n``
+     - The core clock stays high until ``adc_lr_clk`` falls, so the core stops, or stays in reset after ``rst_n``.
+     - The LR clock gate's latch is closed while its clock is high, so a cleared enable reaches the gate's output only at the next fall.
+   * - ``adc_lr_clk`` stops high while HR is in effect
+     - Nothing, by the gate's logic, since the LR gate's latch holds a low enable.
+     - No run covers it.
+   * - ``adc_lr_clk`` stops, in either phase, while LR is in effect and ``rst_n`` is high
+     - The core clock stops with it. Shots in progress, core register accesses and mode switches wait until it runs again.
+     - The core runs on ``adc_lr_clk`` in LR.
+   * - ``adc_lr_clk`` is stopped when the SoC requests LR
+     - The HR chain stops the core clock and the LR chain cannot start it, so the core clock stays stopped until ``adc_lr_clk`` runs.
+     - A switch needs both ADC clocks.
+   * - ``adc_hr_clk`` stops while ``rst_n`` is high
+     - After a reset the core clock never starts. In HR the core stops, and a switch to HR never completes.
+     - The core clock starts from the HR chain after every reset.
+
 Insertion delay
 ---------------
 

@@ -118,6 +118,12 @@ With ``scan_mode`` low, ``scan_in`` is ignored and ``scan_out`` is low.
 ``scan_clock_observe``, so the SoC must hold it low in functional operation
 unless it wants the core clock at that port.
 
+``adc_hr_clk`` must run whenever ``rst_n`` is high.
+``adc_lr_clk`` may stop in its low phase while ``rst_n`` is low or while HR
+is in effect (``STATUS.mode`` low), and must run again before ``CONTROL.mode``
+requests LR.
+It must never stop in its high phase (specification, section Clocking).
+
 Port timing
 ===========
 

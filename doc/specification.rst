@@ -507,6 +507,22 @@ Scan ports use 40% of the scan period against the pin.
 ``scan_clock_observe`` is a generated clock on its port and is not part of
 the insertion and skew figures.
 
+The core runs on one ADC clock at a time, and ``adc_lr_clk`` may stop.
+It may stop in its low phase while ``rst_n`` is low or while HR is in effect,
+and stay stopped while the core runs in HR.
+It must run again before the SoC requests LR.
+``rst_n`` clears the LR enable chain and its reset synchronizer without an
+``adc_lr_clk`` edge, so after a reset in LR the HR chain starts the core clock
+as usual.
+The LR chain's synchronizer is released on the second ``adc_lr_clk`` edge
+after the clock runs again.
+``adc_lr_clk`` must never stop in its high phase.
+While LR is in effect, its gate's latch is closed during the high phase and
+holds the core clock high until ``adc_lr_clk`` falls, even through ``rst_n``,
+so the core would stay in reset.
+``adc_hr_clk`` must run whenever ``rst_n`` is high, because the core clock
+starts from the HR chain after every reset.
+
 Crossings use two-flop synchronizers: the FIFO's Gray pointers, the
 request/acknowledge bits of the settings update, the core access and the
 core-only reset, the status bits and the mux enables.

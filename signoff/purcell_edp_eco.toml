@@ -155,9 +155,14 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where chains 6 and 7 cross from the core tree to the fab_clk tree"
 
 # Power and IR drop on the HR workload, fed at the points of the included power file
+# The activity is taken over the sustained traffic alone, which the run prints as two figures. Over the whole run the
+# figure would follow the reset, the set-up writes and the drain of the last records, whose length depends on the
+# run's rec_ready duty.
 [power]
 mode = "hr"
 workload = "test=hr_workload"
+from_ns = "hr_traffic_from_ns"
+to_ns = "hr_traffic_to_ns"
 
 # Coverage exclusions
 [[coverage.exclude]]

@@ -157,6 +157,8 @@ module purcell_edp_tb;
   real scan_period;
   real hr_stretch;
   real lr_stretch;
+  bit lr_clock_hold;
+  bit lr_clock_stopped;
   real fab_drive_delay;
   real fab_insertion;
   realtime reset_fall_time;
@@ -375,6 +377,14 @@ module purcell_edp_tb;
       #(rise + period / 2.0 - $realtime);
       set_clock(which, 1'b0);
       rise = rise + period + take_stretch(which);
+
+      // adc_lr_clk held low on request, then restarted with a full low phase at least
+      if (which == 1 && lr_clock_hold) begin
+        lr_clock_stopped = 1'b1;
+        wait (!lr_clock_hold);
+        lr_clock_stopped = 1'b0;
+        rise = $realtime + random_real(period / 2.0, period);
+      end
     end
   endtask
 
@@ -543,8 +553,15 @@ module purcell_edp_tb;
     bit mode;
     forever begin
       mode = afe_mode;
-      if (mode) @(posedge adc_lr_clk);
+
+      // No word while adc_lr_clk is stopped; the loop moves to adc_hr_clk once HR is in effect
+      if (mode && lr_clock_stopped) begin
+        wait (!lr_clock_stopped || !afe_mode);
+        continue;
+      end
+      if (mode) @(posedge adc_lr_clk or posedge lr_clock_stopped);
       else @(posedge adc_hr_clk);
+      if (mode && lr_clock_stopped) continue;
       capture_word(mode);
       if (mode) #(lr_period - AFE_OUTPUT_LR_NS);
       else #(hr_period - AFE_OUTPUT_HR_NS);
@@ -1254,6 +1271,11 @@ module purcell_edp_tb;
     else duration = throughput_last_time - throughput_first_time + (throughput_last_mode ? lr_period : hr_period);
     note($sformatf("%0d of %0d shots matched, %0d samples in %0.3f ns", matched_shots, shot_count, samples, duration));
     $display("FIGURE %s %0.3f", figure, real'(samples) * 1000.0 / duration);
+
+    // Window of sustained traffic, from the first shot's first word to the end of the last shot's last word
+    $display("FIGURE %s_traffic_from_ns %0.3f", figure.substr(0, 1), throughput_first_time);
+    $display("FIGURE %s_traffic_to_ns %0.3f", figure.substr(0, 1),
+             throughput_last_time + (throughput_last_mode ? lr_period : hr_period));
   endtask
 
   // Case files
@@ -1719,6 +1741,35 @@ module purcell_edp_tb;
       rst_n_cycle();
       clean_rerun($sformatf("rst_n in cycle %0d of a template access", cycle));
     end
+
+    // adc_lr_clk stopped low in HR and kept stopped through rst_n
+    lr_clock_hold = 1'b1;
+    wait (lr_clock_stopped);
+    repeat ($urandom_range(20, 4)) @(posedge fab_clk);
+    rst_n_cycle();
+    lr_clock_hold = 1'b0;
+    wait (!lr_clock_stopped);
+    write_control_and_wait(control_value | CONTROL_MODE);
+    write_control_and_wait(control_value & ~CONTROL_MODE);
+    note("rst_n with adc_lr_clk stopped in HR, then a switch to LR and back");
+
+    // rst_n in LR with adc_lr_clk stopped low from within the reset until after a case in HR. The LR chain must
+    // clear without an adc_lr_clk edge, or the HR chain never starts the core clock.
+    write_control_and_wait(control_value | CONTROL_MODE);
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        lr_clock_hold = 1'b1;
+      end
+    join_none
+    rst_n_cycle();
+    if (!lr_clock_stopped) error("adc_lr_clk not stopped within rst_n");
+    clean_rerun("rst_n in LR with adc_lr_clk stopped");
+    lr_clock_hold = 1'b0;
+    wait (!lr_clock_stopped);
+    write_control_and_wait(control_value | CONTROL_MODE);
+    write_control_and_wait(control_value & ~CONTROL_MODE);
+    note("switch to LR and back once adc_lr_clk runs again");
   endtask
 
   task automatic run_reset_lr();
@@ -2019,6 +2070,8 @@ module purcell_edp_tb;
     reset_count = 0;
     hr_stretch = 0.0;
     lr_stretch = 0.0;
+    lr_clock_hold = 1'b0;
+    lr_clock_stopped = 1'b0;
     afe_mode = 1'b0;
     afe_tag = 0;
     afe_index = 0;

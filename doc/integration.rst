@@ -613,21 +613,25 @@ The static IR-drop limit is 3% per rail (36 mV at 1.2 V), the block's share of
 the SoC's budget.
 The drop in the SoC's own grid adds to it.
 
-.. list-table:: Power figures, route-8 (rel-7's sign-off run)
+.. list-table:: Power figures, route-8 (sign-off run rec-9)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Static IR drop, ``VDD``, HR workload
-     - 4.79 mV (0.40%)
+     - 4.86 mV (0.41%)
    * - Static IR drop, ``VSS``, HR workload
-     - 2.29 mV (0.19%)
+     - 2.31 mV (0.19%)
    * - Power, HR workload
-     - 75.3 mW
+     - 87.7 mW
 
 The power is sign-off's figure for the bench's HR workload at the typical
-corner.
+corner, over the workload's sustained traffic (36.6 us, from the first word
+of the first shot to the last word of the last one).
+The reset, the set-up writes and the drain of the last records are left out,
+since their length follows the testbench's set-up and the fabric's
+``rec_ready``, not the block.
 Its switching activity comes from a run without cell delays, so glitch power
 is left out.
 The IR drop is sign-off's static figure, with ideal supplies at the 276

@@ -673,8 +673,9 @@ budget.
 
 The straps are sized from that budget.
 We take 100 mW for the HR workload as the design value, which is above the
-75.2 mW that sign-off measured on route-3, and spread it evenly over the
-core (2.008 mm2), which gives 41.5 nA per um2 at 1.2 V.
+87.7 mW that sign-off measures on route-8 over the workload's sustained
+traffic, and spread it evenly over the core (2.008 mm2), which gives 41.5 nA
+per um2 at 1.2 V.
 The drop has two parts, and both grow with the square of a span that is fed
 from both ends:
 
@@ -702,9 +703,10 @@ The TopMetal1 pitch is kept at 75.6 um so that no rail segment is long and
 every SoC strap has a TopMetal1 strap within 38 um; TopMetal1 carries no
 signal, so its density costs no routing.
 What sign-off measures on top of this estimate is the via stacks, the SRAMs'
-local currents and the real activity of the HR workload: on route-3 it gave
-75.2 mW and a worst static drop of 2.50 mV on VDD and 2.25 mV on VSS (0.21%
-and 0.19%).
+local currents and the real activity of the HR workload.
+On route-8 it gives 87.7 mW and a worst static drop of 4.86 mV on VDD and
+2.31 mV on VSS (0.41% and 0.19%), with the activity of the workload's
+sustained traffic (run rec-9).
 
 Scan
 ====

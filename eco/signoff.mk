@@ -44,8 +44,8 @@ eco-handoff-views:
 # The project's own checks on the ECO'd layout, run in the patched copy on the ECO's results and on the copy's
 # extraction and hand-off views. The floorplan, the placement and the tree before its repair are the start's, so
 # the floorplan, utilization and clock-report tests read the start's databases and synthesis report. The mutant
-# equivalence proofs of tests/equiv run on the copy's RTL too: they stand in for sign-off's proof of mutant 10,
-# which the ECO's pending row names.
+# equivalence proofs of tests/equiv run on the copy's RTL too, since sign-off's own proof of mutant 10 ends
+# undecided on it.
 ECO_START_REPORTS = $(subst /results/,/reports/,$(ECO_START_DIR))
 
 eco-own-checks: eco-signoff-links

@@ -12,9 +12,10 @@ gds = "build/layout/6_final.gds"
 
 # Frozen start and the ECO's own goals
 # The edit adds 19 cells (12 nand4, 3 nor4, 3 nor2b and a nand2b) and moves none. It changes 74 nets, 19 of them
-# new. Every other net keeps its wires, but the detailed router's repair may rip up and route again neighbours of
-# the new cells and patch wires beside them, so the goal allows as many nets again as the edit changes. The check
-# leaves fill cells out, so the fill that the new cells displaced needs no except entry.
+# new. Every other net keeps its wires, and the clock nets' wires are held fixed through routing. The detailed
+# router's repair may still rip up and route again a signal net beside a new cell to reach its pins, so the goal
+# allows the 74 changed nets and one neighbour for each of the 19 new cells. The check leaves fill cells out, so the
+# fill that the new cells displaced needs no except entry.
 [frozen]
 start = "build/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -30,7 +31,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 148
+max = 93
 
 # Modes
 [[mode]]

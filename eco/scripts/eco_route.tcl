@@ -4,8 +4,86 @@
 # edit's global routing rewrote them. Wires with extension points are kept too: the base flow's routed repair
 # (route_repair_route.tcl) routes such nets again because the detailed router misread them on route-5's repaired
 # databases (DRT-1010), and route-8's final database read without that error.
+# The clock nets (every net of sig type CLOCK, which is the clock network that OpenSTA traces from the four clock ports)
+# are routed with FIXED wires, since the router otherwise patches clock wires beside the new cells. Their wires are
+# written back as ROUTED afterwards and must then equal the start database's word for word.
 # Environment: IN_DB, OUT_DB, START_DB, TOUCHED, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, DETAILED_ROUTE_END_ITERATION,
 # REPORT_DIR
+
+# Writes a net's wire again with every path of wire type TYPE
+# The type sits in each path's opcode, and the router holds a net only when its wire reads FIXED there.
+proc ::write_wire {net type} {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+    switch $opcode [list \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set junction [expr {$opcode == $odb::dbWireDecoder_PATH ? -1 : [$decoder getJunctionValue]}]
+        set rule {}
+        if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+          $decoder next
+          set rule [list [$decoder getRule]]
+        }
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+          lappend steps [list newPath $layer $type {*}$rule]
+        } elseif {$opcode == $odb::dbWireDecoder_SHORT} {
+          lappend steps [list newPathShort $junction $layer $type {*}$rule]
+        } elseif {$opcode == $odb::dbWireDecoder_VWIRE} {
+          lappend steps [list newPathVirtualWire $junction $layer $type {*}$rule]
+        } elseif {[$decoder next] == $odb::dbWireDecoder_POINT_EXT} {
+          lappend steps [list newPathExt $junction [lindex [$decoder getPoint_ext] 2] $type {*}$rule]
+        } else {
+          lappend steps [list newPath $junction $type {*}$rule]
+        }
+      } \
+      $odb::dbWireDecoder_POINT {
+        lappend steps [list addPoint {*}[$decoder getPoint]]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        lappend steps [list addPoint {*}[$decoder getPoint_ext]]
+      } \
+      $odb::dbWireDecoder_VIA {
+        lappend steps [list addVia [$decoder getVia]]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        lappend steps [list addTechVia [$decoder getTechVia]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        set index [$decoder getJunctionId]
+        lappend steps [list addRect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+      } \
+      $odb::dbWireDecoder_ITERM {
+        lappend steps [list addITerm [$decoder getITerm]]
+      } \
+      $odb::dbWireDecoder_BTERM {
+        lappend steps [list addBTerm [$decoder getBTerm]]
+      } \
+      default {
+        error "eco_route: [$net getName] has wire opcode $opcode"
+      } \
+    ]
+  }
+  $decoder -delete
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach step $steps {
+    $encoder {*}$step
+  }
+  $encoder end
+  $encoder -delete
+}
+
+proc ::wire_words {net} {
+  set wire [$net getWire]
+  set words {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend words [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $words
+}
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
@@ -36,8 +114,12 @@ set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(START_DB)
 set start_block [[$start_db getChip] getBlock]
 set restored 0
+set clock_words [dict create]
 foreach start_net [$start_block getNets] {
   set name [$start_net getName]
+  if {[$start_net getSigType] eq "CLOCK"} {
+    dict set clock_words $name [::wire_words $start_net]
+  }
   if {[$start_net getSigType] in {POWER GROUND} || [dict exists $touched $name]} {
     continue
   }
@@ -64,6 +146,21 @@ odb::dbDatabase_destroy $start_db
 puts "eco_route: [dict size $touched] nets changed by the edit, [llength $unrouted] of them to route,\
   $restored kept with their wires and start guides"
 
+# Clock nets held
+foreach name [dict keys $clock_words] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [dict exists $touched $name]} {
+    error "eco_route: clock net $name is not as in the start database"
+  }
+  ::write_wire $net FIXED
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_words [$net getName]]} {
+    error "eco_route: clock net [$net getName] is not in the start database"
+  }
+}
+puts "eco_route: [dict size $clock_words] clock nets held with FIXED wires"
+
 # Detailed routing and antennas
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt \
@@ -75,6 +172,20 @@ for {set round 0} {$round < 2 && [repair_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORT_DIR)/eco_route_antennas.log
 if {![design_is_routed]} {
   error "eco_route: unrouted nets remain"
+}
+
+# Clock wires back to ROUTED, as in the start
+set changed_clocks {}
+dict for {name words} $clock_words {
+  set net [$block findNet $name]
+  ::write_wire $net ROUTED
+  if {[::wire_words $net] ne $words} {
+    lappend changed_clocks $name
+  }
+}
+puts "eco_route: [llength $changed_clocks] of [dict size $clock_words] clock nets with wires changed from the start"
+if {[llength $changed_clocks] > 0} {
+  error "eco_route: clock wires changed: [lrange $changed_clocks 0 19]"
 }
 
 # Supply pins of the new cells (and of dont_touch cells, which global_connect skips, ODB-0383)

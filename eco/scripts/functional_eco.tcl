@@ -250,6 +250,84 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# New cells clear of clock wires on Metal2
+# The ECO's router holds every clock wire, so a new cell's signal pin under or within 0.21 um of a clock net's Metal2
+# segment (widened by 0.1 um) cannot be reached. Such a cell's target steps along its row, one site at a time to
+# either side, and the new cell alone is legalized again.
+set clock_boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set previous ""
+  for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+    if {$opcode == $odb::dbWireDecoder_PATH} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    }
+    if {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getLayer] getName]
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$previous ne "" && $layer eq "Metal2"} {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        lappend clock_boxes [list [expr {min($x0, $x1) - 100}] [expr {min($y0, $y1) - 100}] \
+          [expr {max($x0, $x1) + 100}] [expr {max($y0, $y1) + 100}]]
+      }
+      set previous $point
+    }
+  }
+  $decoder -delete
+}
+
+proc ::under_clock {cell boxes} {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    foreach clock $boxes {
+      lassign $clock x0 y0 x1 y1
+      if {[$box xMin] - 210 < $x1 && [$box xMax] + 210 > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+foreach entry $::added {
+  lassign $entry cell x y
+  set step 0
+  while {[::under_clock $cell $clock_boxes]} {
+    incr step
+    if {$step > 20} {
+      ::fail "[$cell getName] stays under a clock wire"
+    }
+    set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * 480}]
+    puts "functional_eco: [$cell getName] at [$cell getLocation] under a clock wire, target moved by $offset"
+    $cell setLocation [expr {int($x) + $offset}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    foreach other $::added {
+      if {[lindex $other 0] ne $cell} {
+        [lindex $other 0] setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach other $::added {
+      if {[lindex $other 0] ne $cell} {
+        [lindex $other 0] setPlacementStatus PLACED
+      }
+    }
+  }
+}
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

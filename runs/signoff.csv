@@ -22,7 +22,11 @@ purcell_edp,timed_endpoints,51185
 purcell_edp,wire_length_um,3.53597e+06
 purcell_edp_eco,bench_gain_step_cycles,2
 purcell_edp_eco,bench_hr_msps,560.004
+purcell_edp_eco,bench_hr_traffic_from_ns,15194
+purcell_edp_eco,bench_hr_traffic_to_ns,51765.1
 purcell_edp_eco,bench_lr_msps,400
+purcell_edp_eco,bench_lr_traffic_from_ns,15211.6
+purcell_edp_eco,bench_lr_traffic_to_ns,66411.6
 purcell_edp_eco,cell_area_um2,774061
 purcell_edp_eco,core_area_um2,2.00818e+06
 purcell_edp_eco,die_area_um2,2.0702e+06
@@ -32,7 +36,7 @@ purcell_edp_eco,exceptions,18
 purcell_edp_eco,hold_slack_ns,0.061504
 purcell_edp_eco,max_delays_ns,7
 purcell_edp_eco,period_ns,7.1428
-purcell_edp_eco,power_mw,75.8614
+purcell_edp_eco,power_mw,87.6731
 purcell_edp_eco,setup_slack_ns,0.038401
 purcell_edp_eco,synth_cells,48957
 purcell_edp_eco,timed_endpoints,51185

@@ -81,9 +81,16 @@ name, adds four `nand4_1`, a `nor4_1` and a `nor2b_1` per counter (the event
 reaches bit 0 only while the count is not all ones), moves the ID decode from
 `reg_rdata[0]` to `reg_rdata[1]` with one new `nand2b_1`, legalizes only the
 19 new cells, and routes the 74 changed nets globally and incrementally.
+A new cell whose signal pin lies under or beside a clock net's Metal2 wire is
+stepped along its row and legalized again, because that wire is held in the
+next step.
 `eco/scripts/eco_route.tcl` then routes those nets in detail, with every
-other net's wires kept and its guides taken back from the start database;
-fill, the final report and the GDS follow as ORFS stages. Both scripts run at
+other net's wires kept and its guides taken back from the start database.
+The 933 clock nets (sig type CLOCK, the nets of OpenSTA's clock network) are
+written with FIXED wires for the router, which then never rips them up, and
+afterwards back as ROUTED; the script stops unless each equals the start
+database word for word.
+Fill, the final report and the GDS follow as ORFS stages. Both scripts run at
 4 threads (`ECO_THREADS`), so that a rerun gives the same database.
 
 The base flow's routed repair (`route_repair_route.tcl`) also routes again

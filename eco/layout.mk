@@ -11,7 +11,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
            WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_ROUTING = FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
-.PHONY: eco-layout eco-counts
+.PHONY: eco-layout eco-counts eco-rerouted
 
 # Edit, placement of the new cells, global routes of the changed nets
 $(ECO_RESULTS)/5_2_eco_edit.odb: $(ECO_START_DIR)/6_final.odb eco/scripts/functional_eco.tcl
@@ -53,3 +53,9 @@ eco-layout: $(ECO_RESULTS)/5_2_route.odb
 
 eco-counts:
 	$(ECO_COUNTS)
+
+# Rerouted nets by kind, for the run record
+eco-rerouted:
+	START_DB=$(ECO_START_DIR)/6_final.odb ECO_DB=$(ECO_RESULTS)/6_final.odb TOUCHED=$(ECO_RESULTS)/5_2_eco_touched.txt \
+	  openroad -no_init -exit eco/scripts/rerouted_nets.tcl > $(ECO_REPORTS)/rerouted_nets.txt 2>&1
+	grep "^rerouted\|^clock\|^neighbour" $(ECO_REPORTS)/rerouted_nets.txt

@@ -826,7 +826,7 @@ The release carries the items that are still open when it is cut:
 Release
 =======
 
-Release 1.4 is a functional ECO on route-8 (release run rel-8): the error
+Release 1.4 is a functional ECO on route-8 (release run rel-9): the error
 counters ``SKIPPED_SHOTS``, ``DROPPED_RECORDS`` and ``OVERFLOW_SHOTS`` stop at
 0xFFFF until ``rst_n`` or the core-only reset, and ``ID`` reads 0x4544_5002.
 Its outline, pins, clock tree and placement are route-8's, with 19 cells
@@ -837,8 +837,9 @@ specification and interface that ``make eco-source`` builds
 give the rest. The tables of these notes are route-8's; the ECO moves setup
 and hold by under 1 ps (run record Release 1.4, section Before and after).
 
-These notes describe release 1.3: the testbench of commit ad2c894 and the
-records of its runs, which the README's section Release 1.3 names.
+These notes describe release 1.4's base: the testbench of commit dfbe13f, with
+the stopped ``adc_lr_clk`` of section Stopped ADC clocks, and the power over
+the sustained traffic.
 Its layout is route-8, built from commit 9282d8e by release run rel-7.
 Release 1.3 changes no layout input over release 1.2, and only the testbench
 and the documents change, so the views are release 1.2's.

@@ -24,7 +24,7 @@ bit, the GDS by ``strmcmp``), and its ECO database equals eco-4's bit for
 bit.
 
 ``runs/layout_eco.png`` is the ECO'd layout, drawn by
-``flow/scripts/layout_picture.py`` from rel-8's ECO ``6_final.def``; at this
+``flow/scripts/layout_picture.py``, now from rel-9's ECO ``6_final.def``; at this
 scale it looks like route-8's ``runs/layout.png``, since the 19 cells sit in
 free sites beside the counters at the lower left and beside the register
 port's read data.

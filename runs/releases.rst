@@ -13,15 +13,19 @@ Release 1.4
 
 Release 1.4 is a functional ECO on route-8's final database: the three error
 counters stop at 0xFFFF, and ``ID`` reads 0x4544_5002. Its layout is route-8
-with 19 added cells and 107 nets routed again, built by ``make signoff``
-beside route-8 itself (release run rel-8); the patches, the edit script and
-its sign-off configuration are in ``eco/`` and ``signoff/purcell_edp_eco.toml``.
-The frozen design's RTL, scripts and documents are release 1.3's; its bench
-changed only in how Verilator compiles it (commits f037717 and 339a621, with
-run logs equal to release 1.3's), and rel-8's route-8 database equals rel-7's
-bit for bit. Its timing models are in
-``views/eco``; the abstract is route-8's. Records: Release 1.4: functional
-ECO on route-8.
+with 19 added cells and 91 nets routed again, every clock net's wires held,
+built by ``make signoff`` beside route-8 itself (release run rel-9, commit
+c3cc6fa); the patches, the edit and routing scripts and its sign-off
+configuration are in ``eco/`` and ``signoff/purcell_edp_eco.toml``.
+The frozen design's RTL and layout scripts are release 1.3's, and rel-9's
+route-8 database equals rel-8's and rel-7's bit for bit. The bench changed in
+how Verilator compiles it (commits f037717 and 339a621) and gained a reset
+with ``adc_lr_clk`` stopped (dfbe13f); power is taken over the HR workload's
+sustained traffic. The specification states which ADC clock may stop.
+rel-8 (commit 6a7ece4) built the first ECO database, whose router had also
+moved 14 clock nets' wires. Its timing models are in ``views/eco``; the
+abstract is route-8's. Records: Release 1.4, release run rel-9, and Release
+1.4: functional ECO on route-8.
 
 Release 1.3
 ===========

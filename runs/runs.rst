@@ -383,3 +383,84 @@ Run table
      -
      - 21 of 21 checks in 24.2 minutes
      - README (Test command)
+   * - lr-stop
+     - release 1.4: the bench's ``resets`` run with ``adc_lr_clk`` stopped (Verilator, seed 27 with random start values) on the RTL and on a copy of it with the LR chain's reset synchronizer held released (sign-off's mutant 16)
+     -
+     -
+     -
+     -
+     -
+     - RTL: BENCH PASS; copy: BENCH FAIL, no ``reg_ack`` for the template read after ``rst_n`` with ``adc_lr_clk`` stopped in LR
+     - release14_rel9.rst
+   * - mut-base
+     - release 1.4: sign-off's lock, design, bench, coverage and mutants on the base with the bench of dfbe13f, -j4
+     -
+     -
+     -
+     -
+     -
+     - bench 18/18, coverage 100%/100%, mutants 27/30 and 17/20 (mutant 16 caught by ``resets``)
+     - release14_rel9.rst
+   * - mut-eco
+     - release 1.4: sign-off's design, bench, coverage and mutants of ``purcell_edp_eco`` in the patched copy of dfbe13f, -j4
+     -
+     -
+     -
+     -
+     -
+     - bench 18/18, coverage 100%/100%, mutants 26/30 (mutant 10 undecided) and 17/20, both passing
+     - release14_rel9.rst
+   * - rec-9
+     - release 1.4: ``signoff run --only bench,parasitics,power,ir --record`` on rel-8's route-8 database with the bench and power window of dfbe13f
+     -
+     -
+     -
+     -
+     -
+     - 87.67 mW over 36.57 us of sustained HR traffic (rel-8: 75.86 mW over the whole 55.2 us run); IR 4.86 mV (0.41%) on VDD, 2.31 mV on VSS
+     - release14_rel9.rst
+   * - eco-5
+     - trial: the ECO with the clock nets' wires held, on rel-8's route-8 database, 4 threads; the repository's placement left 2 Metal2 shorts against a held clock wire, then a copy of the edit with the clock-wire step; sign-off's frozen, routing, antenna, slack, electrical and clocks groups
+     - +0.038 (hr slow)
+     -
+     - +0.062 (fast)
+     - 0 (incremental global routing)
+     - 0 (router, at iteration 3)
+     - 91 nets rerouted: 74 changed, 17 neighbours, 0 clock
+     - release14_rel9.rst
+   * - eco-6
+     - trial: ``make eco-layout eco-signoff-prepare`` in a clone of efbb1b5 on rel-8's route-8 database, then the ECO's ``--only bench,parasitics,power,ir --record``
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     - routed database equal to eco-5's; 87.67 mW; the timing models committed in ``views/eco``
+     - release14_rel9.rst
+   * - ci-5a8d4cf
+     - ``.ci/run`` in a clean clone of 5a8d4cf with an empty HOME, CI_CORES=6, beside eco-5 and eco-6
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 checks in 25.5 minutes; 90 of 90 random-start ``resets`` runs, each with the stopped ``adc_lr_clk``
+     - README (Test command)
+   * - ci-a3d6475
+     - ``.ci/run`` in a clean clone of a3d6475 with an empty HOME, CI_CORES=6, at nice 10 beside rel-9
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 checks in 28.4 minutes
+     - README (Test command)
+   * - rel-9
+     - release 1.4: ``make signoff`` from a clean clone of c3cc6fa with an empty build, 147 minutes: route-8 again, bit for bit, and the ECO with the clock wires held; route-8 and ECO SIGNOFF PASS
+     - +0.038 (hr slow), ECO +0.038
+     - 0
+     - +0.061 (fast), ECO +0.062
+     - 0
+     - 0 (router and DRC)
+     - route-8 773,862 um2, 48,835 cells; ECO 774,061 um2, 66.98%, 48,854 cells (19 added, 91 nets rerouted, 0 clock nets); timed mode-switch: the listed miss on both
+     - release14_rel9.rst

@@ -16,19 +16,17 @@ what the SoC team needs to integrate it in `doc/integration.rst`.
 
 ![Routed layout, route-8](runs/layout.png)
 
-**Status: route-8 SIGNOFF PASS; the release 1.4 ECO SIGNOFF OPEN on one
-`tool:` row; the timed mode-switch test still misses, and the block is not
-accepted on it.** The block is signed off by the installed `signoff` command,
-and only `SIGNOFF PASS` counts. Release 1.4 is a functional ECO on route-8's
-routed database (saturating error counters, `ID` 0x4544_5002), built and
-judged by `make signoff` from a clean clone beside route-8 itself (release
-run rel-8). Route-8 passed its whole `signoff run` again with `SIGNOFF PASS`
-(rel-8: 30 groups passed; lock, frozen, levels and faults had nothing to
-judge), its database equal to rel-7's bit for bit. The ECO's run of
-`signoff/purcell_edp_eco.toml` ended `SIGNOFF OPEN`: every group passed but
-mutants, where sign-off's proof of one equivalent mutant stops at its fixed
-CPU limit on the patched RTL (25 of 30 caught, bar 26); the project's own
-proof stands in, and the row is in `signoff/pending`.
+**Status: route-8 and the release 1.4 ECO SIGNOFF PASS (release run rel-9);
+the timed mode-switch test still misses, and the block is not accepted on
+it.** The block is signed off by the installed `signoff` command, and only
+`SIGNOFF PASS` counts. Release 1.4 is a functional ECO on route-8's routed
+database (saturating error counters, `ID` 0x4544_5002), built and judged by
+`make signoff` from a clean clone beside route-8 itself. In release run rel-9
+route-8 passed its whole `signoff run` with `SIGNOFF PASS` (30 groups passed;
+lock, frozen, levels and faults had nothing to judge), its database equal to
+rel-8's bit for bit, and the ECO's run of `signoff/purcell_edp_eco.toml` ended
+`SIGNOFF PASS` as well (31 groups passed; lock, levels and faults had nothing
+to judge).
 The statement of work also accepts the block only with a clean mode-switch
 test, and the project's timed run of it on the routed netlist misses, on
 route-8 and on the ECO alike: every low phase of the core clock, with or
@@ -43,18 +41,19 @@ it is listed in `signoff/pending` and under Open items.
 
 | Item | Value |
 |---|---|
-| Release commit | the commit that adds the release 1.4 records (`runs/release14.rst`) on top of 339a621 |
-| Release run | rel-8: `make signoff` from a clean clone of 21f726a, brought to 6a7ece4 before its ECO stage began (the newer commits changed only the ECO's own checks, its record rows and pending row, the CI script and documents), 165 minutes; route-8's database and netlist came out equal to rel-7's bit for bit. Its timed mode-switch targets failed on both layouts because Icarus Verilog crashed on the bench's new class; run tm14 repeated them with the bench of 339a621 |
+| Release commit | c3cc6fa, the checkout of release run rel-9; the commits after it add the `make eco-rerouted` listing and the run's records |
+| Release run | rel-9: `make signoff` from a clean clone of c3cc6fa with an empty build, 147 minutes; route-8's database came out equal to rel-8's bit for bit, and the ECO's database equal to trial eco-6's |
 | Change | error counters `SKIPPED_SHOTS`, `DROPPED_RECORDS`, `OVERFLOW_SHOTS` stop at 0xFFFF until `rst_n` or the core-only reset; `ID` 0x4544_5002; patches in `eco/patches` |
-| ECO | `eco/scripts/functional_eco.tcl` and `eco/scripts/eco_route.tcl` on route-8's final database: 19 cells added, 0 moved, 74 nets changed and routed in detail, 0 router violations; the ECO's database equals trial eco-4's bit for bit |
-| Frozen figures | ports, pins, pin order, outline, clock tree, placement: 0 changes each; cells_added 19 (goal 19), cells_removed 0, cells_resized 0, cells_moved 0 (goal 0), nets_rerouted 107 (goal at most 148) |
-| Equivalence | `equiv` against the patched RTL's synthesized netlist: 101 of 101 outputs, 5,500 of 5,500 registers' next states, 5,497 clocks and resets, 1,894 macro inputs proved equal; `rtl` against the patched RTL: 5,653 of 5,653 registers proved |
-| Sign-off, route-8 | SIGNOFF PASS, 30 groups passed (rel-8) |
-| Sign-off, ECO | SIGNOFF OPEN: 30 groups passed, mutants open on the `tool:` row `purcell_edp_eco:mutants` (25 of 30 and 17 of 20; `tests/equiv` on the patched copy proves the undecided mutant equivalent) |
-| Timing, ECO | setup +0.0384 ns (hr, slow), hold +0.0615 ns; route-8 +0.0385 and +0.0612 |
-| Own checks | on route-8 and on the ECO (rel-8, timed tests tm14): all pass but the timed mode-switch test, the listed miss (shortest low phase 3.568 ns on route-8 and 3.567 ns on the ECO at `scan_clock_observe`, slow corner; 3.555 ns fast on both); the ECO's run adds the mutant equivalence proofs on the patched copy (8 of 8) |
-| Views | `views/` holds route-8's abstract and timing models (releases 1.2 and 1.3); `views/eco/` holds the ECO'd block's timing models (release 1.4), whose abstract is route-8's |
-| Records | `runs/release14.rst`, with the before-and-after table; `eco/README.md`; release history in `runs/releases.rst` |
+| ECO | `eco/scripts/functional_eco.tcl` and `eco/scripts/eco_route.tcl` on route-8's final database: 19 cells added (2 of them stepped clear of clock wires), 0 start cells moved, 74 nets changed and routed in detail with the 933 clock nets' wires held, 0 router violations |
+| Frozen figures | ports, pins, pin order, outline, clock tree, placement: 0 changes each; cells_added 19 (goal 19), cells_removed 0, cells_resized 0, cells_moved 0 (goal 0), nets_rerouted 91 (goal at most 93); by kind (`make eco-rerouted`): 74 changed by the edit, 17 neighbours, 0 clock nets (rel-8: 74, 20 and 14) |
+| Equivalence | `equiv` against the patched RTL's synthesized netlist: 101 of 101 outputs, 5,500 of 5,500 registers' next states, 5,497 clocks and resets, 1,894 macro inputs proved equal; `rtl` against the patched RTL: 5,653 of 5,653 registers proved (rel-9) |
+| Sign-off, route-8 | SIGNOFF PASS, 30 groups passed (rel-9); mutants 27 of 30 and 17 of 20 |
+| Sign-off, ECO | SIGNOFF PASS, 31 groups passed (rel-9); mutants 26 of 30 (bar 26, mutant 10 undecided) and 17 of 20. rel-8's ECO ended SIGNOFF OPEN with 25 of 30 on a `tool:` row, which is removed |
+| Timing, ECO | setup +0.0384 ns (hr, slow), hold +0.0615 ns; route-8 +0.0385 and +0.0612 (rel-9) |
+| Power | 87.67 mW on both, over the HR workload's sustained traffic (rel-8: 75.86 mW over the whole run); IR drop on VDD 4.86 mV on route-8, 4.87 mV on the ECO |
+| Own checks | on route-8 and on the ECO (rel-9): all pass but the timed mode-switch test, the listed miss (shortest low phase 3.568 ns slow and 3.555 ns fast at `scan_clock_observe`, the same on route-8 and on the ECO, whose slow figure was 3.567 ns in rel-8 with the clock wires moved); the ECO's run adds the mutant equivalence proofs on the patched copy (8 of 8) |
+| Views | `views/` holds route-8's abstract and timing models (releases 1.2 and 1.3); `views/eco/` holds the ECO'd block's timing models, renewed from trial eco-6 since the ECO's database changed; its abstract is route-8's |
+| Records | `runs/release14_rel9.rst` (the stopped LR clock, the mutants before and after, the rerouted nets by kind, the power before and after, the verdicts) and `runs/release14.rst` (rel-8); `eco/README.md`; release history in `runs/releases.rst` |
 
 ## Release 1.3
 
@@ -78,8 +77,9 @@ and `runs/closure.rst` holds their sign-off records.
 
 Figures are from route-8 (release run rel-7) unless the run column says
 otherwise; sign-off figures are the same in eco-cap-1's record run and in
-release run rel-8, on the same database, but for power. The ECO of release
-1.4 is compared with route-8 in `runs/release14.rst`. The run records are in `runs/`, the closure of route-1's misses
+release runs rel-8 and rel-9, on the same database, but for power (taken over
+the HR workload's sustained traffic since rel-9). The ECO of release
+1.4 is compared with route-8 in `runs/release14_rel9.rst`. The run records are in `runs/`, the closure of route-1's misses
 in `runs/closure.rst`.
 
 | Target | Limit | Measured | Run |
@@ -91,7 +91,7 @@ in `runs/closure.rst`.
 | Throughput, HR and LR | 560 MS/s, 400 MS/s | 560 MS/s, 400 MS/s | `signoff` goals |
 | Gain-step latency | 8 core cycles | 2 cycles | `signoff` goals |
 | Core clock phase over 100 switches (RTL) | 3.571 ns | 3.571 ns at `scan_clock_observe` | bench `mode_switch` |
-| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.568 ns (slow), 3.555 ns (fast) at `scan_clock_observe`, 3.512 and 3.541 ns at the core scan mux output, the same at switches as settled (miss); high phases 3.574 to 3.630 ns | `make mode-switch-timed`, run tm13 |
+| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.568 ns (slow), 3.555 ns (fast) at `scan_clock_observe`, 3.512 and 3.541 ns at the core scan mux output, the same at switches as settled (miss); high phases 3.574 to 3.630 ns | `make mode-switch-timed`, runs tm13 and rel-9 |
 | Core clock phase over 100 switches, final netlist without delays | 3.571 ns | BENCH PASS from three random starts and all ones, both seeds: no phase under 3.5705 ns at `scan_clock_observe`, settled phases within 1.5 ps of half the period | `signoff` gatesim, run fn13 |
 | Reset assertion at the outputs, slow corner | within the interface's times (section Reset) | `afe_gain_step` 6.467 ns (7.2), `rec_valid` 4.991 (5.5), `reg_ack` 3.491 (3.9), `reg_rdata` 5.740 (6.4) | `make reset-timing` on rel-7's database |
 | Resets from random start states | pass | 90 of 90 runs of `+test=resets` | `tests/random_start/sweep.sh` |
@@ -102,12 +102,12 @@ in `runs/closure.rst`.
 | Setup, every mode, slow corner | no miss | +0.038 ns (hr), +0.095 ns (lr) | `signoff` slack |
 | Hold, every mode and corner | no miss | +0.061 ns | `signoff` slack |
 | Slew and capacitance | no miss | every limit met; closest: the raw buffer macro's A_DOUT[3] at 63.94 fF against 64 fF (slow) | `signoff` electrical |
-| Power, HR workload | (reported) | 75.9 mW with the bench of f037717 (rel-7: 75.3 mW with the earlier bench; the figure follows the workload run's activity, and the cause of the 0.8% was not traced) | `signoff` power, rel-8 |
-| Static IR drop per rail | 3% | 0.40% (4.79 mV) on VDD, 0.19% (2.29 mV) on VSS | `signoff` ir |
+| Power, HR workload | (reported) | 87.7 mW over the workload's sustained traffic (36.6 us); over the whole run it was 75.9 mW (rel-8) | `signoff` power, rec-9 and rel-9 |
+| Static IR drop per rail | 3% | 0.41% (4.86 mV) on VDD, 0.19% (2.31 mV) on VSS | `signoff` ir, rec-9 and rel-9 |
 | Template read paths (review R7), slow corner, hr | no miss | +0.267 ns worst of 96 | STA on route-3 with sign-off's SPEF |
 | LVS, antennas, grid, gate-level runs, clocks, crossings, equivalence, macros | pass | pass | `signoff` |
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% (one exclusion) | `signoff` coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff` mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (release 1.4 ECO: 26 of 30, 17 of 20) | `signoff` mutants, mut-base, mut-eco and rel-9 |
 | Scan shift through every chain, final netlist | every chain shifts | pass | `make scan-test` |
 | Hand-off timing models against the block's STA | 20 ps or 1% | pass | `make handoff-check` |
 
@@ -163,7 +163,9 @@ its saturation mutants.
 It ends with a line `checks: N passed, N failed`; in a clean clone with an
 empty HOME, `.ci/run` of commit b309a6d passed 21 of 21 in 24.2 minutes with
 `CI_CORES=6` on a quiet machine (sign-off's function groups 14.5 minutes, the
-patched copy's 11.6 beside them). Commit 21f726a passed 20 of 20 in 29.5
+patched copy's 11.6 beside them); 5a8d4cf, with the stopped-clock segments in
+`resets`, passed 21 of 21 in 25.5 minutes, and a3d6475 in 28.4 minutes beside
+release run rel-9. Commit 21f726a passed 20 of 20 in 29.5
 minutes beside a release build (load about 20 on 15 cores), and commit
 2b91928, whose bench compiled to 85 MB of C++, took 86 minutes.
 
@@ -186,31 +188,30 @@ It took about 3.5 hours on 8 cores for rel-3 and 2 hours 20 minutes for
 rel-4, whose routed repair still routed every signal net again after each
 round. rel-7, with the incremental routed repair and the capacitance ECO,
 took 3 hours 7 minutes, sharing the machine with other runs; rel-8, with the
-ECO and the faster bench build, 2 hours 45 minutes.
+ECO and the faster bench build, 2 hours 45 minutes, and rel-9 2 hours 27
+minutes, beside a CI trial.
 
 ## Open items
 
-- Release 1.4's sign-off ends `SIGNOFF OPEN` on the `tool:` row
-  `purcell_edp_eco:mutants`: sign-off's proof that mutant 10
+- On the patched copy sign-off's proof that mutant 10
   (`u_matched_filter.stage_number` left without reset) changes no output
-  stops at its fixed 21 s of CPU on the patched RTL, at patience 4 and 8, so
-  25 of 30 mutants count as caught against a bar of 26; on the base's RTL the
-  same proof ends in 3.4 s. The project's `tests/equiv` proves the change
-  equivalent on the patched copy (`make eco-own-checks`, CI) and stands in.
-  No test can catch an equivalent mutant, and the draw is the base's but for
-  one caught mutant in the new logic.
+  still stops undecided (signoff 1.6d; on the base's RTL it ends in 3.4 s),
+  so the ECO's whole draw counts it as a survivor and passes with 26 of 30
+  caught, the bar. The project's `tests/equiv` proves the change equivalent
+  on the patched copy (`make eco-own-checks`, CI). A new survivor in the
+  ECO's draw would leave the group short.
 
 Items that `signoff` judged and missed stand in `signoff/pending`, one row
 each, with the figure; after route-8 only the project's own timed
 mode-switch test is there.
 
-- The timed mode-switch test (route-8 with the release 1.3 bench, run tm13;
-  the same figures in rel-7 and eco-cap-1 with the earlier bench): no switch
+- The timed mode-switch test (route-8 in release run rel-9, with the same
+  figures as in tm13, tm14, rel-7 and eco-cap-1 with earlier benches): no switch
   cuts a phase and all 3,150 beats arrive at both corners, but the clock
   path's fall delays exceed its rise delays, so every low phase, settled or at
   a switch, is short of 3.571 ns (3.568 ns slow, 3.555 ns fast at
   `scan_clock_observe`; 3.512 and 3.541 ns at the core scan mux output).
-  Every error of the four runs (22,515 to 22,588 each) is that check. The
+  Every error of the four runs (22,515 to 22,588 each in rel-9) is that check. The
   target, phrased for ADC clocks of exactly 50%, leaves no room for any
   rise/fall difference on the clock path; a phrasing that bounds the
   shortening that a switch adds (none here) would be met. It awaits the
@@ -223,8 +224,6 @@ mode-switch test is there.
   without those arcs, so the SDC's limit applies only to the recovery paths;
   the interface's reset assertion times (section Reset) state what the
   outputs do. The SDC has not been changed for this.
-- The specification's Power grid section still quotes route-3's power and
-  drop (75.2 mW, 2.50 and 2.25 mV); route-8's are in the table above.
 - The routed repair reroutes every net whose wires have an extension point
   (about 2,400 nets) in each round, since the detailed router misread those
   wires (DRT-1010) in route-5's repaired databases. The release 1.4 ECO keeps

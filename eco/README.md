@@ -117,24 +117,22 @@ as route-8's and stays `views/purcell_edp.lef`.
 
 ## Status
 
-Release 1.4 was built and judged by release run rel-8 (`make signoff` from
-a clean clone; `runs/release14.rst` has its record and the before-and-after
-table).
+Release 1.4 was built and judged by release run rel-9 (`make signoff` from a
+clean clone of c3cc6fa; `runs/release14_rel9.rst` has its record and the
+before-and-after table, and `runs/release14.rst` the first release run, rel-8).
 
 - The ECO added 19 cells (12 `nand4_1`, 3 `nor4_1`, 3 `nor2b_1`, a
-  `nand2b_1`), moved none, changed 74 nets and routed them with 0 router
-  violations. Sign-off's `[frozen]` figures: cells_added 19, cells_moved 0,
-  nets_rerouted 107 (the router also took some neighbours of the new cells
-  and patched wires beside them, clock nets among them; the clock tree's
-  cells, places and sinks are unchanged). rel-8's ECO database equals trial
-  eco-4's bit for bit, and rel-8's start database equals rel-7's.
-- `signoff/purcell_edp_eco.toml`: SIGNOFF OPEN, every group passed but
-  mutants, which stands on the `tool:` row `purcell_edp_eco:mutants` in
-  `signoff/pending`: sign-off's proof that mutant 10 changes no output stops
-  at its fixed 21 s of CPU on the patched RTL (at patience 4 and 8), so 25 of
-  30 are caught against a bar of 26; the same proof ends in 3.4 s on the
-  base's RTL. `tests/equiv`, run by `eco-own-checks` and CI on the patched
+  `nand2b_1`), two of them stepped clear of clock wires, moved no start cell,
+  changed 74 nets and routed them with 0 router violations and every clock
+  net's wires held. Sign-off's `[frozen]` figures: cells_added 19,
+  cells_moved 0, nets_rerouted 91 (goal at most 93). `make eco-rerouted`
+  splits them into 74 changed by the edit, 17 neighbours and 0 clock nets.
+  rel-9's ECO database equals trial eco-6's bit for bit, and its start
+  database equals rel-8's.
+- `signoff/purcell_edp_eco.toml`: SIGNOFF PASS, 31 groups passed. Mutants
+  caught 26 of 30 (the bar) and 17 of 20. Sign-off's proof that mutant 10
+  changes no output still ends undecided on the patched RTL, so it counts as
+  a survivor; `tests/equiv`, run by `eco-own-checks` and CI on the patched
   copy, proves the change equivalent at its units' outputs.
 - Own checks on the ECO: all pass but the timed mode-switch test, whose only
-  error is the base's low-phase miss (shortest phases within 1 ps of
-  route-8's).
+  error is the base's low-phase miss, with route-8's figures.

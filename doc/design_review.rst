@@ -71,7 +71,7 @@ stated otherwise; its status is in the README's results table.
    * - S1
      - Two 160-sample returns and six short ones at 256-word spacing: reading whole runs from the filter buffer takes 260 cycles, so shot N+2 is not analysed.
      - high
-     - Valleys and peaks are found in the first pass; the second pass reads three filter words a return, whatever its width.
+     - Valleys and peaks are found in the first pass; the second pass reads two filter words a return, whatever its width.
      - ``review``
    * - S2
      - A read-back served in the cycle after a shot-start read replaces the shot's template before it is registered.

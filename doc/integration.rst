@@ -710,7 +710,7 @@ specification, section Resets).
      - On the second rising ``fab_clk`` edge after ``rst_n`` rises.
    * - clock mux
      - ``adc_hr``, ``adc_lr``
-     - Each enable chain through a synchronizer on its own clock. The HR chain starts the core clock after it has seen two ``adc_hr`` edges.
+     - Each enable chain through a synchronizer on its own clock; the HR chain starts the core clock (Purcell-EDP specification, section Resets).
    * - core
      - ``core`` (``adc_hr`` after reset)
      - Two core edges after the core clock starts.
@@ -792,6 +792,8 @@ It then waits for ``STATUS.core_reset_done`` and clears the bit.
 The minimum length of a core-only reset counts from
 ``STATUS.core_reset_done`` (Purcell-EDP specification, section Resets), and
 the testbench clears the bit as soon as it reads it.
+The AFE's next shot start waits until ``STATUS.armed`` is set again (same
+section).
 Shot numbers and the core counters start again from zero.
 
 Open items

@@ -312,7 +312,7 @@ Fields not listed read zero.
    * - 0x0023
      - ``OVERFLOW_SHOTS``
      - RO
-     - [15:0] shots with more than eight returns (core).
+     - [15:0] analysed shots with more than eight returns (core).
    * - 0x0100 + 2a + h
      - ``TEMPLATE``
      - RW
@@ -324,6 +324,8 @@ applied as the specification's section Settings describes; ``core_reset`` and
 ``observe_enable`` act at once, through synchronizers.
 Every ``CONTROL`` write counts as a settings write, so it waits (no
 ``reg_ack``) while an earlier settings update is still pending.
+A settings register reads back the value written, also while its update is
+pending.
 The core counters and the template store are read and written through the
 core handshake; the counters are cleared by ``rst_n`` and by the core-only
 reset.
@@ -346,7 +348,7 @@ Requests that meet
    * - ``CONTROL.mode`` write while a shot is open
      - The switch starts when the shot has closed and the first pass is idle.
    * - ``CONTROL.mode`` write of the mode already in effect
-     - No clock change; the input stage arms when the request is applied.
+     - No clock change; an armed input stage stays armed, and one disarmed since ``rst_n`` arms when the request is applied.
    * - Core-only reset while a record is leaving
      - A record whose first beat is at the port is finished first; no record is cut.
    * - Core-only reset while the second pass writes a record into the FIFO

@@ -65,7 +65,7 @@ Parameters
      - Returns per shot in the return list and in the records.
    * - ``RECORD_FIFO_DEPTH``
      - 256
-     - 64-bit entries of the record FIFO.
+     - 64-bit entries of the record FIFO. Two more beats wait in the FIFO's read stages, so a stalled stream holds 258 entries before a record is dropped.
 
 Matched filter
 ==============
@@ -314,7 +314,8 @@ shot's template, and a shot-start read cannot change a read-back.
 Shot timing and buffer pairs
 ============================
 
-The AFE must space shot starts at least 256 words apart.
+A shot start may follow the previous one by fewer than 256 words and closes
+that shot early; at 256 words or more every shot is analysed.
 A shot closes after its 256th word, or at an earlier accepted shot start;
 words after the 256th are neither stored nor analysed.
 
@@ -323,11 +324,13 @@ The pair is checked at the shot's first buffer write, not at its shot start.
 If the second pass still holds that pair, the shot is not analysed: it is
 counted in ``SKIPPED_SHOTS``, sends no record, and leaves the pair choice as
 it was.
+A pair is held from its shot's first buffer write until the second pass
+releases it, also while its bank waits for the second pass.
 Its words are still taken, and gain step still works.
 
 The first pass lists the last return of shot ``K`` at edge 12 of the shot's
-last word, and the second pass takes the bank one cycle later, so at the
-minimum spacing it runs from cycle 13 of shot ``K+1``.
+last word, and the second pass takes the bank one cycle later, so at 256-word
+spacing it runs from cycle 13 of shot ``K+1``.
 It may spend at most 30 cycles a return.
 The second pass as built takes 19 cycles a return with a window (two
 filter-word reads, six divider cycles, the record and eight window beats) and
@@ -339,6 +342,9 @@ makes its first buffer write at cycle 256 + 10 of shot ``K+1``.
 For example, after a shot of eight returns with windows, a following shot
 closed early after 157 words or fewer leaves the third shot skipped, and one
 of 158 words or more lets it be analysed.
+After a shot of R returns, a following shot of at least 19R + 6 words with
+windows (158 for eight), or 14R + 4 words without, lets the third shot be
+analysed.
 A shot closed early by the next shot start is analysed the same way; a
 further early shot start can then find its pair still held and is skipped.
 
@@ -350,12 +356,13 @@ mode's ``gain_threshold`` (unsigned compare), or any overrange bit is set.
 The compare is registered at edge 1 and the flag launches at edge 2, so the
 latency from the edge that captures the word to the edge that launches the
 flag is 2 core cycles, against the limit of 8.
-The flag stays high for ``gain_hold`` cycles after the last word that raised
-it; ``gain_hold = 0`` disables it.
+The flag is high for ``gain_hold`` cycles from its launch at edge 2 of the
+last word that raised it; ``gain_hold = 0`` disables it.
 The threshold follows the mode in effect (the mux's state), since the input
 stage is the only unit that does not use the shot mode.
 The flag is held low while the input stage is not armed, and from arming
-until the first accepted shot start after it.
+until the first accepted shot start after it, whose own samples count.
+Disarming clears the hold count.
 
 Modes and mode switch
 =====================
@@ -416,8 +423,11 @@ reaches its reset level within the propagation time that the interface gives
 (section Reset), counted from the fall of ``rst_n``.
 The fabric domain leaves reset on the second rising edge of ``fab_clk`` after
 ``rst_n`` rises.
-The core clock starts after the HR enable chain has seen two ``adc_hr``
-edges, and the core domain leaves reset two core edges later.
+The core clock starts on the fifth ``adc_hr`` rising edge after ``rst_n``
+rises (the sixth if ``rst_n`` rises within the synchronizer's setup time):
+two edges release the HR chain's reset synchronizer and two more pass its
+enable flops.
+The core domain leaves reset two core edges later.
 A register request made before the fabric domain's release is held by the
 SoC and answered as usual once the release has happened, so its latency
 counts from the release.
@@ -437,6 +447,8 @@ settings as they are:
    the second pass and the core counters, and sets ``STATUS.core_reset_done``;
 4. the SoC clears ``CONTROL.core_reset``; the core leaves reset, arms the
    input stage again and clears ``STATUS.core_reset_done``.
+   The AFE's next shot start waits until ``STATUS.armed`` is set; an earlier
+   one is ignored.
 
 The minimum length of a core-only reset counts from ``STATUS.core_reset_done``.
 Only ``rst_n`` clears the FIFO pointers asynchronously.
@@ -479,7 +491,6 @@ The mux is two enable chains of two flops each, one kit clock gate per clock
 and an OR cell; a scan mux behind it selects ``scan_clk`` in scan mode.
 The generated clock ``core`` is defined at that scan mux's output.
 ``fab_clk`` has its own scan mux.
-Integrated clock gates with a test enable sit at the first level of the tree.
 
 The insertion budget from the ADC pin to a core sink is 2.7 ns at the slow
 corner: 0.5 ns on the trunk to the mux, 0.7 ns through the clock gate, the OR

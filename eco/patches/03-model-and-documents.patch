@@ -30,7 +30,7 @@
  the channel (163 slew and 105 capacitance misses at the slow corner in the
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -258,7 +258,7 @@
+@@ -264,7 +264,7 @@
     * - 0x0000
       - ``ID``
       - RO
@@ -39,7 +39,7 @@
     * - 0x0001
       - ``CONTROL``
       - RW
-@@ -298,15 +298,15 @@
+@@ -304,15 +304,15 @@
     * - 0x0021
       - ``SKIPPED_SHOTS``
       - RO
@@ -53,8 +53,8 @@
     * - 0x0023
       - ``OVERFLOW_SHOTS``
       - RO
--     - [15:0] shots with more than eight returns (core).
-+     - [15:0] shots with more than eight returns, stops at 0xFFFF (core).
+-     - [15:0] analysed shots with more than eight returns (core).
++     - [15:0] analysed shots with more than eight returns, stops at 0xFFFF (core).
     * - 0x0100 + 2a + h
       - ``TEMPLATE``
       - RW

@@ -33,7 +33,10 @@ reset-timing:
 # arcs_off     the reset arcs left out, as OpenSTA does by default
 # zero_arcs    zero delay on both reset synchronizers' reset arcs
 # end_format   a report format that the script cannot read
-# short_limit  a bench reset limit under the measured time, which reset_limits.py must refuse
+# and each spoiled input of reset_limits.py must be refused with its own message, for each of the six outputs:
+# short_PORT         the bench's reset limit of PORT at 1.0 ns, under the measured time
+# no_limit_PORT      the bench's reset limit of PORT removed
+# no_measure_PORT    PORT's row removed from the measured table
 reset_timing_test = $(RESET_TIMING_WORK)/test
 reset_timing_zero_arcs = foreach pin [get_pins u_clock_reset.u_*_reset_sync.*/RESET_B] { \
   sta::set_assigned_delay -cell -from $$pin -to [get_pins -of_objects [get_cells -of_objects $$pin] -filter "direction == output"] 0 }
@@ -70,14 +73,36 @@ reset-timing-test:
 	    echo "FAIL  $$spoil: the script failed without '$$expect' ($(reset_timing_test)/$$spoil.log)"; status=1; \
 	  fi; \
 	done; \
-	sed 's/localparam real RESET_REC_VALID_NS = [0-9.]*;/localparam real RESET_REC_VALID_NS = 1.0;/' tb/purcell_edp_tb.sv \
-	  > $(reset_timing_test)/short_limit_tb.sv; \
 	if ! test -r $(RESET_TIMING_WORK)/reset_timing.tsv; then \
-	  echo "FAIL  short_limit: no $(RESET_TIMING_WORK)/reset_timing.tsv (run reset-timing first)"; status=1; \
-	elif $(PYTHON_EXE) flow/scripts/reset_limits.py $(RESET_TIMING_WORK)/reset_timing.tsv \
-	     $(reset_timing_test)/short_limit_tb.sv > $(reset_timing_test)/short_limit.log 2>&1; then \
-	  echo "FAIL  short_limit: a bench limit of 1.0 ns on rec_valid passed"; status=1; \
+	  echo "FAIL  reset_limits: no $(RESET_TIMING_WORK)/reset_timing.tsv (run reset-timing first)"; status=1; \
 	else \
-	  echo "PASS  short_limit: $$(grep '^FAIL' $(reset_timing_test)/short_limit.log | head -n 1)"; \
+	  for port in afe_gain_step rec_valid rec_data rec_last reg_ack reg_rdata; do \
+	    name=$$(echo $$port | sed 's/^afe_//' | tr a-z A-Z); \
+	    for spoil in short no_limit no_measure; do \
+	      tsv=$(RESET_TIMING_WORK)/reset_timing.tsv; bench=tb/purcell_edp_tb.sv; \
+	      case $$spoil in \
+	        short) bench=$(reset_timing_test)/$${spoil}_$$port.sv; \
+	               sed "s/localparam real RESET_$${name}_NS = [0-9.]*;/localparam real RESET_$${name}_NS = 1.0;/" \
+	                 tb/purcell_edp_tb.sv > $$bench; \
+	               expect="FAIL  $$port: reset reaches it after";; \
+	        no_limit) bench=$(reset_timing_test)/$${spoil}_$$port.sv; \
+	                  sed "/localparam real RESET_$${name}_NS = /d" tb/purcell_edp_tb.sv > $$bench; \
+	                  expect="FAIL  $$port: the bench has no reset assertion limit";; \
+	        no_measure) tsv=$(reset_timing_test)/$${spoil}_$$port.tsv; \
+	                    awk -F '\t' -v port=$$port '$$1 != port' $(RESET_TIMING_WORK)/reset_timing.tsv > $$tsv; \
+	                    expect="FAIL  $$port: no slow-corner measurement";; \
+	      esac; \
+	      if cmp -s $$bench tb/purcell_edp_tb.sv && cmp -s $$tsv $(RESET_TIMING_WORK)/reset_timing.tsv; then \
+	        echo "FAIL  $${spoil}_$$port: the spoil left the bench and the table unchanged"; status=1; \
+	      elif $(PYTHON_EXE) flow/scripts/reset_limits.py $$tsv $$bench > $(reset_timing_test)/$${spoil}_$$port.log 2>&1; then \
+	        echo "FAIL  $${spoil}_$$port: reset_limits.py passed"; status=1; \
+	      elif grep -qF "$$expect" $(reset_timing_test)/$${spoil}_$$port.log; then \
+	        echo "PASS  $${spoil}_$$port: $$(grep -F "$$expect" $(reset_timing_test)/$${spoil}_$$port.log | head -n 1)"; \
+	      else \
+	        echo "FAIL  $${spoil}_$$port: reset_limits.py failed without '$$expect' ($(reset_timing_test)/$${spoil}_$$port.log)"; \
+	        status=1; \
+	      fi; \
+	    done; \
+	  done; \
 	fi; \
 	exit $$status

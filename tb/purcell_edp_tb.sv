@@ -34,6 +34,8 @@ module purcell_edp_tb;
   // Latest time after rst_n falls by which each output is at its reset level (interface, section Reset)
   localparam real RESET_GAIN_STEP_NS = 7.2;
   localparam real RESET_REC_VALID_NS = 5.5;
+  localparam real RESET_REC_DATA_NS = 8.0;
+  localparam real RESET_REC_LAST_NS = 6.1;
   localparam real RESET_REG_ACK_NS = 3.9;
   localparam real RESET_REG_RDATA_NS = 6.4;
 
@@ -739,6 +741,12 @@ module purcell_edp_tb;
       if (rst_n !== 1'b1 || seen_reset != reset_count) begin
         if (rst_n !== 1'b1 && $realtime >= reset_fall_time + RESET_REC_VALID_NS && valid !== 1'b0) begin
           error("rec_valid not low during rst_n");
+        end
+        if (rst_n !== 1'b1 && $realtime >= reset_fall_time + RESET_REC_DATA_NS && data !== 64'h0) begin
+          error("rec_data not zero during rst_n");
+        end
+        if (rst_n !== 1'b1 && $realtime >= reset_fall_time + RESET_REC_LAST_NS && last !== 1'b0) begin
+          error("rec_last not low during rst_n");
         end
         held = 1'b0;
         seen_reset = reset_count;

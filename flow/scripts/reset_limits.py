@@ -29,7 +29,8 @@ def main():
     text = open(bench).read()
     limits = {name.lower(): float(value)
               for name, value in re.findall(r"localparam real RESET_([A-Z_]+)_NS = ([0-9.]+);", text)}
-    ports = {"gain_step": "afe_gain_step", "rec_valid": "rec_valid", "reg_ack": "reg_ack", "reg_rdata": "reg_rdata"}
+    ports = {"gain_step": "afe_gain_step", "rec_valid": "rec_valid", "rec_data": "rec_data", "rec_last": "rec_last",
+             "reg_ack": "reg_ack", "reg_rdata": "reg_rdata"}
     status = 0
     for key, port in ports.items():
         if key not in limits:

@@ -734,43 +734,50 @@ time after the fall by which it is at its reset level: the slow-corner time
 below plus 10%, rounded up to the next 0.1 ns. The testbench judges each
 output from that time on.
 
-.. list-table:: Reset propagation from rst_n to the outputs, route-8 (make reset-timing on rel-7's routed database and sign-off's extraction, with the SDC's derates)
+.. list-table:: Reset propagation from rst_n to the outputs (make reset-timing on release run rel-10's databases and sign-off's extractions, with the SDC's derates; the fast corner is the same on both)
    :header-rows: 1
-   :widths: 22 22 20 18 18
+   :widths: 22 22 14 14 14 14
 
    * - Output
      - Through
-     - Slow corner (ns)
-     - Fast corner (ns)
+     - Slow, route-8 (ns)
+     - Slow, ECO (ns)
+     - Fast (ns)
      - Stated limit (ns)
    * - ``afe_gain_step``
      - core reset synchronizer
      - 6.467
+     - 6.468
      - 2.488
      - 7.2
    * - ``rec_valid``
      - fabric reset synchronizer
+     - 4.991
      - 4.991
      - 1.808
      - 5.5
    * - ``rec_data`` (worst bit 51)
      - fabric reset synchronizer
      - 7.187
+     - 7.187
      - 2.608
      - 8.0
    * - ``rec_last``
      - fabric reset synchronizer
+     - 5.513
      - 5.513
      - 1.998
      - 6.1
    * - ``reg_ack``
      - fabric reset synchronizer
      - 3.491
+     - 3.491
      - 1.241
      - 3.9
    * - ``reg_rdata`` (worst bit 16)
      - fabric reset synchronizer
      - 5.740
+     - 5.741
      - 2.115
      - 6.4
 
@@ -828,7 +835,7 @@ The release carries the items that are still open when it is cut:
 Release
 =======
 
-Release 1.4 is a functional ECO on route-8 (release run rel-9): the error
+Release 1.4 is a functional ECO on route-8 (release runs rel-9 and rel-10): the error
 counters ``SKIPPED_SHOTS``, ``DROPPED_RECORDS`` and ``OVERFLOW_SHOTS`` stop at
 0xFFFF until ``rst_n`` or the core-only reset, and ``ID`` reads 0x4544_5002.
 Its outline, pins, clock tree and placement are route-8's, with 19 cells
@@ -839,9 +846,9 @@ specification and interface that ``make eco-source`` builds
 give the rest. The tables of these notes are route-8's; the ECO moves setup
 and hold by under 1 ps (run record Release 1.4, section Before and after).
 
-These notes describe release 1.4's base: the testbench of commit dfbe13f, with
-the stopped ``adc_lr_clk`` of section Stopped ADC clocks, and the power over
-the sustained traffic.
+These notes describe release 1.4's base: the testbench of commit ada712b, with
+the stopped ``adc_lr_clk`` of section Stopped ADC clocks and the reset checks
+of all six outputs, and the power over the sustained traffic.
 Its layout is route-8, built from commit 9282d8e by release run rel-7.
 Release 1.3 changes no layout input over release 1.2, and only the testbench
 and the documents change, so the views are release 1.2's.

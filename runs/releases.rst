@@ -24,8 +24,11 @@ with ``adc_lr_clk`` stopped (dfbe13f); power is taken over the HR workload's
 sustained traffic. The specification states which ADC clock may stop.
 rel-8 (commit 6a7ece4) built the first ECO database, whose router had also
 moved 14 clock nets' wires. Its timing models are in ``views/eco``; the
-abstract is route-8's. Records: Release 1.4, release run rel-9, and Release
-1.4: functional ECO on route-8.
+abstract is route-8's. Release run rel-10 (commit ada712b, layout stages
+built at 67bb93c) judged it again after the documents' corrections and the
+reset checks of ``rec_data`` and ``rec_last``, with every sign-off figure
+equal to rel-9's. Records: Release 1.4, release run rel-10; Release 1.4,
+release run rel-9; and Release 1.4: functional ECO on route-8.
 
 Release 1.3
 ===========

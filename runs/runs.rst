@@ -464,3 +464,48 @@ Run table
      - 0 (router and DRC)
      - route-8 773,862 um2, 48,835 cells; ECO 774,061 um2, 66.98%, 48,854 cells (19 added, 91 nets rerouted, 0 clock nets); timed mode-switch: the listed miss on both
      - release14_rel9.rst
+   * - bench-27
+     - release 1.4: sign-off's ``--only lock,design,bench`` on the RTL with the bench of ada712b (``rec_data`` and ``rec_last`` judged during ``rst_n``)
+     -
+     -
+     -
+     -
+     -
+     - bench 18 of 18
+     - release14_rel10.rst
+   * - spoil-27
+     - release 1.4: sign-off's ``--only bench`` on a scratch copy whose ``rec_data`` and ``rec_last`` reset to ones
+     -
+     -
+     -
+     -
+     -
+     - every run BENCH FAIL with only the two new kinds; ``resets`` 96 and 96
+     - release14_rel10.rst
+   * - lim-27
+     - release 1.4: ``make reset-timing-test``'s limit spoils on a table of rel-7's figures, with the previous and the new ``reset_limits.py``
+     -
+     -
+     -
+     -
+     -
+     - previous script: the six spoils of ``rec_data`` and ``rec_last`` pass; new script: 18 of 18 refused
+     - release14_rel10.rst
+   * - ci-ada712b
+     - ``.ci/run`` in a clean clone of ada712b with an empty HOME, CI_CORES=6, beside rel-10's layout build
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 checks in 35.7 minutes
+     - README (Test command)
+   * - rel-10
+     - release 1.4: ``make signoff`` in a clean clone, layout built at 67bb93c (121 minutes), the rest at ada712b (109 minutes); route-8 and ECO SIGNOFF PASS
+     - +0.038 (hr slow), ECO +0.038
+     - 0
+     - +0.061 (fast), ECO +0.062
+     - 0
+     - 0 (router and DRC)
+     - as rel-9; reset propagation of all six outputs within the stated times on both; timed mode-switch: the listed miss on both
+     - release14_rel10.rst

@@ -16,17 +16,17 @@ what the SoC team needs to integrate it in `doc/integration.rst`.
 
 ![Routed layout, route-8](runs/layout.png)
 
-**Status: route-8 and the release 1.4 ECO SIGNOFF PASS (release run rel-9);
+**Status: route-8 and the release 1.4 ECO SIGNOFF PASS (release run rel-10);
 the timed mode-switch test still misses, and the block is not accepted on
 it.** The block is signed off by the installed `signoff` command, and only
 `SIGNOFF PASS` counts. Release 1.4 is a functional ECO on route-8's routed
 database (saturating error counters, `ID` 0x4544_5002), built and judged by
-`make signoff` from a clean clone beside route-8 itself. In release run rel-9
+`make signoff` in a clean clone beside route-8 itself. In release run rel-10
 route-8 passed its whole `signoff run` with `SIGNOFF PASS` (30 groups passed;
-lock, frozen, levels and faults had nothing to judge), its database equal to
-rel-8's bit for bit, and the ECO's run of `signoff/purcell_edp_eco.toml` ended
-`SIGNOFF PASS` as well (31 groups passed; lock, levels and faults had nothing
-to judge).
+lock, frozen, levels and faults had nothing to judge), with every sign-off
+figure equal to rel-9's, and the ECO's run of `signoff/purcell_edp_eco.toml`
+ended `SIGNOFF PASS` as well (31 groups passed; lock, levels and faults had
+nothing to judge).
 The statement of work also accepts the block only with a clean mode-switch
 test, and the project's timed run of it on the routed netlist misses, on
 route-8 and on the ECO alike: every low phase of the core clock, with or
@@ -41,19 +41,19 @@ it is listed in `signoff/pending` and under Open items.
 
 | Item | Value |
 |---|---|
-| Release commit | c3cc6fa, the checkout of release run rel-9; the commits after it add the `make eco-rerouted` listing and the run's records |
-| Release run | rel-9: `make signoff` from a clean clone of c3cc6fa with an empty build, 147 minutes; route-8's database came out equal to rel-8's bit for bit, and the ECO's database equal to trial eco-6's |
+| Release commit | ada712b, the checkout of release run rel-10: the documents' corrections (38fa926) and the reset checks of all six outputs (ada712b) on top of release run rel-9's c3cc6fa; the commit after it adds the run's records |
+| Release run | rel-10: `make signoff` in a clean clone with an empty build; its layout stages were built at 67bb93c (121 minutes; no layout input differs from ada712b's) and the rest at ada712b (109 minutes). Every sign-off figure equals rel-9's; the databases' SHA-256 digests are in `runs/release14_rel10.rst`. rel-9 (c3cc6fa, 147 minutes) gave route-8's database equal to rel-8's bit for bit, and the ECO's equal to trial eco-6's |
 | Change | error counters `SKIPPED_SHOTS`, `DROPPED_RECORDS`, `OVERFLOW_SHOTS` stop at 0xFFFF until `rst_n` or the core-only reset; `ID` 0x4544_5002; patches in `eco/patches` |
 | ECO | `eco/scripts/functional_eco.tcl` and `eco/scripts/eco_route.tcl` on route-8's final database: 19 cells added (2 of them stepped clear of clock wires), 0 start cells moved, 74 nets changed and routed in detail with the 933 clock nets' wires held, 0 router violations |
 | Frozen figures | ports, pins, pin order, outline, clock tree, placement: 0 changes each; cells_added 19 (goal 19), cells_removed 0, cells_resized 0, cells_moved 0 (goal 0), nets_rerouted 91 (goal at most 93); by kind (`make eco-rerouted`): 74 changed by the edit, 17 neighbours, 0 clock nets (rel-8: 74, 20 and 14) |
-| Equivalence | `equiv` against the patched RTL's synthesized netlist: 101 of 101 outputs, 5,500 of 5,500 registers' next states, 5,497 clocks and resets, 1,894 macro inputs proved equal; `rtl` against the patched RTL: 5,653 of 5,653 registers proved (rel-9) |
-| Sign-off, route-8 | SIGNOFF PASS, 30 groups passed (rel-9); mutants 27 of 30 and 17 of 20 |
-| Sign-off, ECO | SIGNOFF PASS, 31 groups passed (rel-9); mutants 26 of 30 (bar 26, mutant 10 undecided) and 17 of 20. rel-8's ECO ended SIGNOFF OPEN with 25 of 30 on a `tool:` row, which is removed |
-| Timing, ECO | setup +0.0384 ns (hr, slow), hold +0.0615 ns; route-8 +0.0385 and +0.0612 (rel-9) |
+| Equivalence | `equiv` against the patched RTL's synthesized netlist: 101 of 101 outputs, 5,500 of 5,500 registers' next states, 5,497 clocks and resets, 1,894 macro inputs proved equal; `rtl` against the patched RTL: 5,653 of 5,653 registers proved (rel-9 and rel-10) |
+| Sign-off, route-8 | SIGNOFF PASS, 30 groups passed (rel-9 and rel-10); mutants 27 of 30 and 17 of 20 |
+| Sign-off, ECO | SIGNOFF PASS, 31 groups passed (rel-9 and rel-10); mutants 26 of 30 (bar 26, mutant 10 undecided) and 17 of 20. rel-8's ECO ended SIGNOFF OPEN with 25 of 30 on a `tool:` row, which is removed |
+| Timing, ECO | setup +0.0384 ns (hr, slow), hold +0.0615 ns; route-8 +0.0385 and +0.0612 (rel-9 and rel-10) |
 | Power | 87.67 mW on both, over the HR workload's sustained traffic (rel-8: 75.86 mW over the whole run); IR drop on VDD 4.86 mV on route-8, 4.87 mV on the ECO |
-| Own checks | on route-8 and on the ECO (rel-9): all pass but the timed mode-switch test, the listed miss (shortest low phase 3.568 ns slow and 3.555 ns fast at `scan_clock_observe`, the same on route-8 and on the ECO, whose slow figure was 3.567 ns in rel-8 with the clock wires moved); the ECO's run adds the mutant equivalence proofs on the patched copy (8 of 8) |
+| Own checks | on route-8 and on the ECO (rel-9 and rel-10): all pass but the timed mode-switch test, the listed miss (shortest low phase 3.568 ns slow and 3.555 ns fast at `scan_clock_observe`, the same on route-8 and on the ECO, whose slow figure was 3.567 ns in rel-8 with the clock wires moved); the ECO's run adds the mutant equivalence proofs on the patched copy (8 of 8). In rel-10 the reset propagation check compares all six outputs with their stated times, and its test refuses 18 spoiled limit inputs, on both layouts |
 | Views | `views/` holds route-8's abstract and timing models (releases 1.2 and 1.3); `views/eco/` holds the ECO'd block's timing models, renewed from trial eco-6 since the ECO's database changed; its abstract is route-8's |
-| Records | `runs/release14_rel9.rst` (the stopped LR clock, the mutants before and after, the rerouted nets by kind, the power before and after, the verdicts) and `runs/release14.rst` (rel-8); `eco/README.md`; release history in `runs/releases.rst` |
+| Records | `runs/release14_rel10.rst` (the reset checks of `rec_data` and `rec_last`, the documents' corrections, rel-10's verdicts and digests), `runs/release14_rel9.rst` (the stopped LR clock, the mutants before and after, the rerouted nets by kind, the power before and after, the verdicts) and `runs/release14.rst` (rel-8); `eco/README.md`; release history in `runs/releases.rst` |
 
 ## Release 1.3
 
@@ -77,9 +77,10 @@ and `runs/closure.rst` holds their sign-off records.
 
 Figures are from route-8 (release run rel-7) unless the run column says
 otherwise; sign-off figures are the same in eco-cap-1's record run and in
-release runs rel-8 and rel-9, on the same database, but for power (taken over
-the HR workload's sustained traffic since rel-9). The ECO of release
-1.4 is compared with route-8 in `runs/release14_rel9.rst`. The run records are in `runs/`, the closure of route-1's misses
+release runs rel-8, rel-9 and rel-10, on the same database, but for power
+(taken over the HR workload's sustained traffic since rel-9). The ECO of
+release 1.4 is compared with route-8 in `runs/release14_rel9.rst` and
+`runs/release14_rel10.rst`. The run records are in `runs/`, the closure of route-1's misses
 in `runs/closure.rst`.
 
 | Target | Limit | Measured | Run |
@@ -91,9 +92,9 @@ in `runs/closure.rst`.
 | Throughput, HR and LR | 560 MS/s, 400 MS/s | 560 MS/s, 400 MS/s | `signoff` goals |
 | Gain-step latency | 8 core cycles | 2 cycles | `signoff` goals |
 | Core clock phase over 100 switches (RTL) | 3.571 ns | 3.571 ns at `scan_clock_observe` | bench `mode_switch` |
-| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.568 ns (slow), 3.555 ns (fast) at `scan_clock_observe`, 3.512 and 3.541 ns at the core scan mux output, the same at switches as settled (miss); high phases 3.574 to 3.630 ns | `make mode-switch-timed`, runs tm13 and rel-9 |
+| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.568 ns (slow), 3.555 ns (fast) at `scan_clock_observe`, 3.512 and 3.541 ns at the core scan mux output, the same at switches as settled (miss); high phases 3.574 to 3.630 ns | `make mode-switch-timed`, runs tm13, rel-9 and rel-10 |
 | Core clock phase over 100 switches, final netlist without delays | 3.571 ns | BENCH PASS from three random starts and all ones, both seeds: no phase under 3.5705 ns at `scan_clock_observe`, settled phases within 1.5 ps of half the period | `signoff` gatesim, run fn13 |
-| Reset assertion at the outputs, slow corner | within the interface's times (section Reset) | `afe_gain_step` 6.467 ns (7.2), `rec_valid` 4.991 (5.5), `reg_ack` 3.491 (3.9), `reg_rdata` 5.740 (6.4) | `make reset-timing` on rel-7's database |
+| Reset assertion at the outputs, slow corner | within the interface's times (section Reset) | `afe_gain_step` 6.467 ns (7.2), `rec_valid` 4.991 (5.5), `rec_data` 7.187 (8.0), `rec_last` 5.513 (6.1), `reg_ack` 3.491 (3.9), `reg_rdata` 5.740 (6.4); on the ECO the same but `afe_gain_step` 6.468 and `reg_rdata` 5.741 | `make reset-timing` in release run rel-10, on route-8 and on the ECO |
 | Resets from random start states | pass | 90 of 90 runs of `+test=resets` | `tests/random_start/sweep.sh` |
 | Core tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 2.506 ns (hr), 0.325 ns | `make clock-report`, sign-off's extraction |
 | fab_clk tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 1.214 ns, 0.133 ns | `make clock-report` |
@@ -102,12 +103,12 @@ in `runs/closure.rst`.
 | Setup, every mode, slow corner | no miss | +0.038 ns (hr), +0.095 ns (lr) | `signoff` slack |
 | Hold, every mode and corner | no miss | +0.061 ns | `signoff` slack |
 | Slew and capacitance | no miss | every limit met; closest: the raw buffer macro's A_DOUT[3] at 63.94 fF against 64 fF (slow) | `signoff` electrical |
-| Power, HR workload | (reported) | 87.7 mW over the workload's sustained traffic (36.6 us); over the whole run it was 75.9 mW (rel-8) | `signoff` power, rec-9 and rel-9 |
-| Static IR drop per rail | 3% | 0.41% (4.86 mV) on VDD, 0.19% (2.31 mV) on VSS | `signoff` ir, rec-9 and rel-9 |
+| Power, HR workload | (reported) | 87.7 mW over the workload's sustained traffic (36.6 us); over the whole run it was 75.9 mW (rel-8) | `signoff` power, rec-9, rel-9 and rel-10 |
+| Static IR drop per rail | 3% | 0.41% (4.86 mV) on VDD, 0.19% (2.31 mV) on VSS | `signoff` ir, rec-9, rel-9 and rel-10 |
 | Template read paths (review R7), slow corner, hr | no miss | +0.267 ns worst of 96 | STA on route-3 with sign-off's SPEF |
 | LVS, antennas, grid, gate-level runs, clocks, crossings, equivalence, macros | pass | pass | `signoff` |
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% (one exclusion) | `signoff` coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (release 1.4 ECO: 26 of 30, 17 of 20) | `signoff` mutants, mut-base, mut-eco and rel-9 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (release 1.4 ECO: 26 of 30, 17 of 20) | `signoff` mutants, mut-base, mut-eco, rel-9 and rel-10 |
 | Scan shift through every chain, final netlist | every chain shifts | pass | `make scan-test` |
 | Hand-off timing models against the block's STA | 20 ps or 1% | pass | `make handoff-check` |
 
@@ -164,8 +165,9 @@ It ends with a line `checks: N passed, N failed`; in a clean clone with an
 empty HOME, `.ci/run` of commit b309a6d passed 21 of 21 in 24.2 minutes with
 `CI_CORES=6` on a quiet machine (sign-off's function groups 14.5 minutes, the
 patched copy's 11.6 beside them); 5a8d4cf, with the stopped-clock segments in
-`resets`, passed 21 of 21 in 25.5 minutes, and a3d6475 in 28.4 minutes beside
-release run rel-9. Commit 21f726a passed 20 of 20 in 29.5
+`resets`, passed 21 of 21 in 25.5 minutes, a3d6475 in 28.4 minutes beside
+release run rel-9, and ada712b, with the reset checks of `rec_data` and
+`rec_last`, in 35.7 minutes beside rel-10's layout build. Commit 21f726a passed 20 of 20 in 29.5
 minutes beside a release build (load about 20 on 15 cores), and commit
 2b91928, whose bench compiled to 85 MB of C++, took 86 minutes.
 
@@ -189,7 +191,8 @@ rel-4, whose routed repair still routed every signal net again after each
 round. rel-7, with the incremental routed repair and the capacitance ECO,
 took 3 hours 7 minutes, sharing the machine with other runs; rel-8, with the
 ECO and the faster bench build, 2 hours 45 minutes, and rel-9 2 hours 27
-minutes, beside a CI trial.
+minutes, beside a CI trial. rel-10 took 2 hours 1 minute for the layout and
+1 hour 49 minutes for the rest.
 
 ## Open items
 
@@ -205,13 +208,14 @@ Items that `signoff` judged and missed stand in `signoff/pending`, one row
 each, with the figure; after route-8 only the project's own timed
 mode-switch test is there.
 
-- The timed mode-switch test (route-8 in release run rel-9, with the same
-  figures as in tm13, tm14, rel-7 and eco-cap-1 with earlier benches): no switch
+- The timed mode-switch test (route-8 in release runs rel-9 and rel-10, with
+  the same figures as in tm13, tm14, rel-7 and eco-cap-1 with earlier
+  benches): no switch
   cuts a phase and all 3,150 beats arrive at both corners, but the clock
   path's fall delays exceed its rise delays, so every low phase, settled or at
   a switch, is short of 3.571 ns (3.568 ns slow, 3.555 ns fast at
   `scan_clock_observe`; 3.512 and 3.541 ns at the core scan mux output).
-  Every error of the four runs (22,515 to 22,588 each in rel-9) is that check. The
+  Every error of the four runs (22,515 to 22,588 each in rel-9 and rel-10) is that check. The
   target, phrased for ADC clocks of exactly 50%, leaves no room for any
   rise/fall difference on the clock path; a phrasing that bounds the
   shortening that a switch adds (none here) would be met. It awaits the

@@ -117,9 +117,12 @@ as route-8's and stays `views/purcell_edp.lef`.
 
 ## Status
 
-Release 1.4 was built and judged by release run rel-9 (`make signoff` from a
-clean clone of c3cc6fa; `runs/release14_rel9.rst` has its record and the
-before-and-after table, and `runs/release14.rst` the first release run, rel-8).
+Release 1.4 was built and judged by release run rel-10 (`make signoff` in a
+clean clone, layout stages at 67bb93c and the rest at ada712b;
+`runs/release14_rel10.rst`), with every sign-off figure equal to release run
+rel-9's (`make signoff` from a clean clone of c3cc6fa; `runs/release14_rel9.rst`
+has its record and the before-and-after table, and `runs/release14.rst` the
+first release run, rel-8).
 
 - The ECO added 19 cells (12 `nand4_1`, 3 `nor4_1`, 3 `nor2b_1`, a
   `nand2b_1`), two of them stepped clear of clock wires, moved no start cell,

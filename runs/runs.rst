@@ -509,3 +509,12 @@ Run table
      - 0 (router and DRC)
      - as rel-9; reset propagation of all six outputs within the stated times on both; timed mode-switch: the listed miss on both
      - release14_rel10.rst
+   * - ci-9bbdda9
+     - ``.ci/run`` in a clean clone of 9bbdda9 with an empty HOME, CI_CORES=6
+     -
+     -
+     -
+     -
+     -
+     - 21 of 21 checks in 36.8 minutes
+     - README (Test command)

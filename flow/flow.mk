@@ -102,7 +102,7 @@ signoff-full:
 own-checks:
 	status=0; \
 	for target in clock-report clock-report-test utilization utilization-test scan-test handoff-check handoff-check-test mode-switch-timed \
-	              mode-switch-timed-bad reset-timing reset-timing-test; do \
+	              mode-switch-timed-bad reset-timing reset-timing-test antenna-strict antenna-strict-test; do \
 	  $(MAKE) $$target > build/own_$$target.log 2>&1 && echo "PASS  $$target" || { echo "FAIL  $$target (build/own_$$target.log)"; status=1; }; \
 	done; \
 	$(MAKE) -C tests/fourstate run bad > build/own_fourstate.log 2>&1 && echo "PASS  fourstate" || { echo "FAIL  fourstate"; status=1; }; \
@@ -134,6 +134,18 @@ $(FLOW_RESULTS)/4_2_cts_repaired.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/c
 	cp $(FLOW_RESULTS)/4_2_pass$$pass.odb $@
 	cp $@ $(FLOW_RESULTS)/4_cts.odb
 
+# Antenna diodes at the SRAMs before global routing (flow/scripts/macro_diodes.tcl): one beside each SRAM input and
+# beside each cell input that an SRAM output drives, legalized with every other cell held
+MACRO_DIODES = FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+               openroad -no_init -threads 8 -exit flow/scripts/macro_diodes.tcl
+.PHONY: macro-diodes
+macro-diodes: $(FLOW_RESULTS)/4_3_macro_diodes.odb
+
+$(FLOW_RESULTS)/4_3_macro_diodes.odb: $(FLOW_RESULTS)/4_2_cts_repaired.odb flow/scripts/macro_diodes.tcl
+	IN_DB=$< OUT_DB=$@ $(MACRO_DIODES) > $(FLOW_WORK)/logs/4_3_macro_diodes.log 2>&1
+	grep "^macro_diodes" $(FLOW_WORK)/logs/4_3_macro_diodes.log
+	cp $@ $(FLOW_RESULTS)/4_cts.odb
+
 # Repair on the routed design, one corner and one mode a pass, then the changed nets routed again: slew and
 # capacitance, hold, setup, setup again on the global routes of the nets that the setup passes made, and hold.
 # The repair_design pass disconnects the antenna diodes while it runs: with them, the resizer counted them as fanout
@@ -150,7 +162,7 @@ ROUTE_HOLD_MARGIN ?= 0.06
 # passes had met (trial eco-1 on route-4's database), so the setup passes repair to 0.15 ns
 ROUTE_SETUP_MARGIN ?= 0.15
 .PHONY: route-repair
-route-repair: $(FLOW_RESULTS)/5_2_route_repaired.odb
+route-repair: $(FLOW_RESULTS)/5_2_route_diodes.odb
 
 # One round: the passes on IN ($(1)), each on an extraction of its input made in a session of its own, then the
 # changed nets routed again into OUT ($(2)), the other nets kept; $(3) names the round.
@@ -213,13 +225,30 @@ $(FLOW_RESULTS)/5_2_route_repaired.odb: $(FLOW_RESULTS)/5_2_round2.odb flow/scri
 	else \
 	  cp $< $@; \
 	fi
+
+# The SRAMs' antenna diodes kept on their pins' nets after the repair: a diode whose pin the repair moved to a new net
+# goes with it, a new load of an SRAM output gets a diode, and the nets that changed are routed again
+$(FLOW_RESULTS)/5_2_route_diodes.odb: $(FLOW_RESULTS)/5_2_route_repaired.odb flow/scripts/macro_diodes.tcl
+	IN_DB=$< OUT_DB=$(FLOW_RESULTS)/5_2_diodes_placed.odb TOUCHED=$(FLOW_RESULTS)/5_2_diodes_touched.txt \
+	  $(MACRO_DIODES) > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_diodes.log 2>&1
+	grep "^macro_diodes" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_diodes.log
+	if [ -s $(FLOW_RESULTS)/5_2_diodes_touched.txt ]; then \
+	  IN_DB=$(FLOW_RESULTS)/5_2_diodes_placed.odb OUT_DB=$@ TOUCHED=$(FLOW_RESULTS)/5_2_diodes_touched.txt GUIDE_DB=$< \
+	    FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DETAILED_ROUTE_END_ITERATION=20 \
+	    REPORT_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/purcell_edp/$(FLOW_VARIANT) \
+	    openroad -no_init -threads 8 -exit flow/scripts/route_repair_route.tcl > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_diodes_route.log 2>&1; \
+	  grep "^route_repair_route\|Number of violations" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_diodes_route.log | tail -3; \
+	else \
+	  cp $< $@; \
+	fi
 	cp $@ $(FLOW_RESULTS)/5_2_route.odb
 
-# The whole layout: tree, repair passes, routing, repair on the routed design, fill and GDS
+# The whole layout: tree, repair passes, the SRAMs' antenna diodes, routing, repair on the routed design, fill and GDS
 .PHONY: layout
 layout:
 	$(MAKE) cts
 	$(MAKE) cts-repair
+	$(MAKE) macro-diodes
 	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
 	$(MAKE) route-repair
 	$(ORFS) finish
@@ -230,3 +259,4 @@ picture:
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def runs/layout.png
 include flow/mode_switch.mk
 include flow/reset_timing.mk
+include flow/antenna.mk

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: model, cases, unit benches, sign-off's function checks
 # with coverage, the flow through placement with the early sign-off and the
-# floorplan check, then the utilization and scan checks on the placed design.
+# floorplan check, then the utilization and scan checks on the placed design,
+# the four-state simulation and the strict antenna check's test.
 # Beside the base, the release 1.4 ECO's patched copy: its counters unit bench
 # with the saturation mutants, and sign-off's lock, design, bench and coverage
 # groups, run in the background while the base's checks run.
@@ -151,6 +152,9 @@ check scan_shift make -C tests/scan -j3 all
 
 # Four-state simulation: no control output unknown after reset
 check fourstate make -C tests/fourstate run bad
+
+# The strict antenna check on small layouts that must fail and pass (the check itself runs on the GDS in make signoff)
+check antenna_strict_test make antenna-strict-test
 
 # The background checks, then the release 1.4 ECO's counters unit bench and its saturation mutants, in the copy
 finish_background

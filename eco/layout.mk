@@ -1,4 +1,4 @@
-# Release 1.4 layout: the functional ECO on route-8's final database, then fill, final report and GDS
+# Release 1.4 layout: the functional ECO on route-9's final database, then fill, final report and GDS
 
 ECO_START_DIR ?= $(CURDIR)/build/flow/results/ihp-sg13g2/purcell_edp/base
 ECO_WORK ?= $(CURDIR)/build/eco/flow

@@ -162,7 +162,7 @@ ROUTE_HOLD_MARGIN ?= 0.06
 # passes had met (trial eco-1 on route-4's database), so the setup passes repair to 0.15 ns
 ROUTE_SETUP_MARGIN ?= 0.15
 .PHONY: route-repair
-route-repair: $(FLOW_RESULTS)/5_2_route_diodes.odb
+route-repair: $(FLOW_RESULTS)/5_2_route_final.odb
 
 # One round: the passes on IN ($(1)), each on an extraction of its input made in a session of its own, then the
 # changed nets routed again into OUT ($(2)), the other nets kept; $(3) names the round.
@@ -241,6 +241,53 @@ $(FLOW_RESULTS)/5_2_route_diodes.odb: $(FLOW_RESULTS)/5_2_route_repaired.odb flo
 	else \
 	  cp $< $@; \
 	fi
+
+# Final passes on the routed design, after the diodes: setup in hr, lr and shift (recovery), slew at the SRAM inputs
+# with the diodes connected (route_slew.tcl), hold in hr; the SRAMs' diodes kept on their pins' nets again; then only
+# the changed nets are routed, and every other wire is kept (eco/scripts/eco_route.tcl, the release 1.4 ECO's
+# router). In route-9 the second round's routing, which routes every net with an extension point again, left setup
+# at -0.20 ns (hr) and -0.18 ns (lr), recovery in shift at -0.15 ns and hold at -0.014 ns (sign-off's extraction),
+# where its passes had met them.
+ROUTE_FINAL_SETUP_MARGIN ?= 0.05
+ROUTE_FINAL = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) \
+              SETUP_SLACK_MARGIN=$(ROUTE_FINAL_SETUP_MARGIN) SLEW_MARGIN=25 CAP_MARGIN=25 \
+              DONT_USE_CELLS="$(call ORFS_VALUE,DONT_USE_CELLS)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+SLEW_ECO_MARGIN ?= 10
+$(FLOW_RESULTS)/5_2_route_final.odb: $(FLOW_RESULTS)/5_2_route_diodes.odb flow/scripts/route_slew.tcl \
+                                     flow/scripts/route_final_wires.tcl eco/scripts/eco_route.tcl
+	cp $< $(FLOW_RESULTS)/5_2_final_pass0.odb
+	rm -f $(FLOW_RESULTS)/5_2_final_touched.txt
+	touch $(FLOW_RESULTS)/5_2_final_touched.txt
+	set -e; pass=0; \
+	for step in "slow flow setup" "slow lr setup" "slow shift setup" "slow flow slew" "fast flow hold"; do \
+	  set -- $$step; next=$$((pass + 1)); \
+	  IN_DB=$(FLOW_RESULTS)/5_2_final_pass$$pass.odb CORNER=$$1 REPAIR=$$3 SPEF=$(FLOW_RESULTS)/5_2_final_pass$$next.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -threads 8 -exit flow/scripts/route_extract.tcl \
+	  > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_extract$$next.log 2>&1; \
+	  script=flow/scripts/route_repair.tcl; if [ $$3 = slew ]; then script=flow/scripts/route_slew.tcl; fi; \
+	  IN_DB=$(FLOW_RESULTS)/5_2_final_pass$$pass.odb OUT_DB=$(FLOW_RESULTS)/5_2_final_pass$$next.odb CORNER=$$1 \
+	  SPEF=$(FLOW_RESULTS)/5_2_final_pass$$next.spef REPAIR=$$3 SDC=$(CURDIR)/flow/sdc/purcell_edp_$$2.sdc \
+	  TOUCHED=$(FLOW_RESULTS)/5_2_final_touched.txt SLEW_ECO_MARGIN=$(SLEW_ECO_MARGIN) \
+	  LIB_FILES_CORNER="$$(if [ $$1 = slow ]; then echo $(call ORFS_VALUE,SLOW_LIB_FILES); else echo $(call ORFS_VALUE,FAST_LIB_FILES); fi)" \
+	  $(ROUTE_FINAL) openroad -no_init -threads 8 -exit $$script > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_pass$$next.log 2>&1; \
+	  grep "^route_repair\|^route_slew\|^worst slack\|^tns" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_pass$$next.log; \
+	  pass=$$next; \
+	done; \
+	IN_DB=$(FLOW_RESULTS)/5_2_final_pass$$pass.odb OUT_DB=$(FLOW_RESULTS)/5_2_final_diodes.odb \
+	  TOUCHED=$(FLOW_RESULTS)/5_2_final_diodes_touched.txt $(MACRO_DIODES) > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_diodes.log 2>&1
+	grep "^macro_diodes" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_diodes.log
+	IN_DB=$(FLOW_RESULTS)/5_2_final_diodes.odb OUT_DB=$(FLOW_RESULTS)/5_2_final_unrouted.odb \
+	  TOUCHED_FILES="$(FLOW_RESULTS)/5_2_final_touched.txt $(FLOW_RESULTS)/5_2_final_diodes_touched.txt" \
+	  TOUCHED=$(FLOW_RESULTS)/5_2_final_all_touched.txt \
+	  openroad -no_init -exit flow/scripts/route_final_wires.tcl > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_wires.log 2>&1
+	grep "^route_final_wires" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_wires.log
+	mkdir -p $(FLOW_WORK)/reports/ihp-sg13g2/purcell_edp/$(FLOW_VARIANT)/final
+	IN_DB=$(FLOW_RESULTS)/5_2_final_unrouted.odb OUT_DB=$@ TOUCHED=$(FLOW_RESULTS)/5_2_final_all_touched.txt START_DB=$< \
+	  FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 DETAILED_ROUTE_END_ITERATION=20 \
+	  REPORT_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/purcell_edp/$(FLOW_VARIANT)/final \
+	  openroad -no_init -threads 8 -exit eco/scripts/eco_route.tcl > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_route.log 2>&1
+	grep "^eco_route\|Number of violations" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_route.log | tail -4
+	grep "Number of violations" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_route.log | tail -1 | grep -q "= 0\.$$"
 	cp $@ $(FLOW_RESULTS)/5_2_route.odb
 
 # The whole layout: tree, repair passes, the SRAMs' antenna diodes, routing, repair on the routed design, fill and GDS

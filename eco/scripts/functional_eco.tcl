@@ -1,4 +1,4 @@
-# Release 1.4 on route-8's final database: saturating error counters and ID 0x4544_5002
+# Release 1.4 on route-9's final database: saturating error counters and ID 0x4544_5002
 # The fill comes out here and goes back in at the flow's fill stage, whose filler names give row and site, so only
 # the gaps that the new cells take change. route_repair_route.tcl routes the nets listed in TOUCHED.
 # Environment: IN_DB, OUT_DB, TOUCHED (file of net names, written), FLOW_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER

@@ -27,17 +27,17 @@ purcell_edp_eco,bench_hr_traffic_to_ns,51765.1
 purcell_edp_eco,bench_lr_msps,400
 purcell_edp_eco,bench_lr_traffic_from_ns,15211.6
 purcell_edp_eco,bench_lr_traffic_to_ns,66411.6
-purcell_edp_eco,cell_area_um2,774061
+purcell_edp_eco,cell_area_um2,786934
 purcell_edp_eco,core_area_um2,2.00818e+06
 purcell_edp_eco,die_area_um2,2.0702e+06
 purcell_edp_eco,die_aspect,1.4884
-purcell_edp_eco,excepted_endpoints,12280
+purcell_edp_eco,excepted_endpoints,12284
 purcell_edp_eco,exceptions,18
-purcell_edp_eco,hold_slack_ns,0.061504
+purcell_edp_eco,hold_slack_ns,0.060828
 purcell_edp_eco,max_delays_ns,7
 purcell_edp_eco,period_ns,7.1428
-purcell_edp_eco,power_mw,87.6731
-purcell_edp_eco,setup_slack_ns,0.038401
+purcell_edp_eco,power_mw,87.752
+purcell_edp_eco,setup_slack_ns,0.134627
 purcell_edp_eco,synth_cells,48957
-purcell_edp_eco,timed_endpoints,51185
-purcell_edp_eco,wire_length_um,3.53895e+06
+purcell_edp_eco,timed_endpoints,51187
+purcell_edp_eco,wire_length_um,3.58035e+06

@@ -11,12 +11,19 @@ It is one flat hard block in IHP SG13G2 with seven SRAM macros inside.
 Its function is described in the Purcell-EDP specification, and its ports and
 registers in the Purcell-EDP interface.
 
-Sign-off passes on route-8 in hr, lr and shift (SIGNOFF PASS in release run
-rel-7), but the project's timed run of the mode-switch test on the routed
-netlist still misses, so the block is not yet accepted (section Open items).
-The figures in these notes come from route-8, release run rel-7, unless a
+Sign-off passes on route-9 in hr, lr and shift (SIGNOFF PASS in run r9), as
+it did on route-8 (release run rel-7), but the project's timed run of the
+mode-switch test on the routed netlist still misses, so the block is not yet
+accepted (section Open items).
+Route-9 is route-8 with antenna diodes at the SRAMs and final passes on the
+routed design (section Antennas).
+The clock tree, power and antenna figures in these notes come from route-9,
+run r9; the other figures come from route-8, release run rel-7, unless a
 table names another run, and every table that holds such figures names its
-run in its title.
+run in its title. Those were not measured again on route-9 figure by
+figure; sign-off's timing groups passed on route-9 in every mode and corner,
+with the worst setup slack at +0.135 ns (hr) and the worst hold slack at
++0.061 ns.
 Section Release names the release and its commit.
 
 Outline and pins
@@ -25,7 +32,8 @@ Outline and pins
 The block is a rectangle of 1,755.36 x 1,179.36 um (2,070,201 um2, aspect
 1.488), with its origin at the lower left corner.
 This is the outline that the Purcell-EDP specification derives in section
-Floorplan, and the size of route-8's abstract.
+Floorplan, and the size of route-8's and route-9's abstract, which are the
+same file.
 
 Every signal pin sits on the block's edge, on Metal3 at the west and east
 edges and on Metal2 at the south edge.
@@ -106,6 +114,24 @@ The abstract obstructs Metal1 to Metal5 over the whole block apart from the
 pin windows, and TopMetal1 apart from the supply straps.
 Nothing of the block is on TopMetal2, which is left to the SoC for its grid
 and for routes over the block.
+
+Antennas
+--------
+
+Inside the block, each SRAM input and each cell input that an SRAM output
+drives has an antenna diode (``sg13g2_antennanp``) beside it, so that the
+SRAMs' own wires and gates, which the flow's antenna check does not see, stay
+within the technology LEF's antenna ratio.
+The project's strict antenna check (``make antenna-strict``) reads the GDS
+with the SRAMs merged in and counts a diode or a driver only from the metal
+that joins it. On route-9 (run r9) four gates lie above the ratio of 200 and
+none above 220: two on a record FIFO register's input net, at 201.6, and two
+on the hold buffer of the ``reg_addr[0]`` input, at 201.0.
+The abstract carries no antenna figures for the block's pins. An input's net
+inside the block has no driver of its own, so the SoC's wire to the pin adds
+to the block's wire up to the first gate, while an SoC flow that reads the
+abstract sees no gate behind the pin and its antenna check passes the net.
+A diode beside each of the block's inputs in the SoC covers it.
 
 Clocks
 ======
@@ -222,7 +248,7 @@ and lr (for the core tree, Purcell-EDP specification, section Clocking), and
 sign-off's clocks check allows a port register 0.5 ns of offset from the
 mean.
 
-.. list-table:: Core tree, route-8 (rel-7's clock report and clocks check, 5,122 sinks)
+.. list-table:: Core tree, route-9 (run r9's clock report and clocks check, 5,122 sinks)
    :header-rows: 1
    :widths: 8 11 13 13 11 20 24
 
@@ -235,48 +261,48 @@ mean.
      - Largest offset from the mean (ns)
    * - hr
      - slow
-     - 2.182
-     - 2.506
-     - 0.325
-     - 2.224
-     - 0.082
+     - 2.181
+     - 2.505
+     - 0.324
+     - 2.228
+     - 0.098
    * - hr
      - typical
-     - 1.383
-     - 1.630
-     - 0.247
-     - 1.425
-     - 0.068
+     - 1.379
+     - 1.621
+     - 0.242
+     - 1.421
+     - 0.083
    * - hr
      - fast
-     - 0.931
-     - 1.131
-     - 0.200
-     - 0.972
-     - 0.058
+     - 0.924
+     - 1.128
+     - 0.204
+     - 0.962
+     - 0.071
    * - lr
      - slow
-     - 2.139
-     - 2.464
-     - 0.325
-     - 2.184
-     - 0.082
+     - 2.164
+     - 2.488
+     - 0.324
+     - 2.211
+     - 0.098
    * - lr
      - typical
-     - 1.355
-     - 1.602
-     - 0.247
-     - 1.397
-     - 0.068
+     - 1.368
+     - 1.610
+     - 0.242
+     - 1.410
+     - 0.083
    * - lr
      - fast
-     - 0.907
-     - 1.107
-     - 0.200
-     - 0.949
-     - 0.058
+     - 0.916
+     - 1.119
+     - 0.204
+     - 0.954
+     - 0.071
 
-.. list-table:: fab_clk tree, route-8 (rel-7's clock report and clocks check), the same in hr and lr (378 sinks)
+.. list-table:: fab_clk tree, route-9 (run r9's clock report and clocks check), the same in hr and lr (378 sinks)
    :header-rows: 1
    :widths: 11 15 15 13 22 24
 
@@ -287,27 +313,30 @@ mean.
      - Mean at port registers (ns)
      - Largest offset from the mean (ns)
    * - slow
-     - 1.081
-     - 1.214
-     - 0.133
-     - 1.045
-     - 0.018
+     - 1.084
+     - 1.220
+     - 0.137
+     - 1.052
+     - 0.029
    * - typical
-     - 0.679
-     - 0.772
-     - 0.093
-     - 0.662
-     - 0.017
+     - 0.676
+     - 0.775
+     - 0.099
+     - 0.664
+     - 0.029
    * - fast
-     - 0.449
-     - 0.526
-     - 0.077
-     - 0.443
-     - 0.016
+     - 0.444
+     - 0.528
+     - 0.084
+     - 0.442
+     - 0.027
 
 The earliest and latest sinks and the skew come from ``make clock-report`` in
-rel-7, with rel-7's sign-off extraction of each corner, and the mean and the
-offset from sign-off's clocks check in rel-7.
+run r9, with r9's sign-off extraction of each corner, and the mean and the
+offset from sign-off's clocks check in r9. Route-9 keeps route-8's tree
+cells, with its wires routed again and a diode at each SRAM clock pin;
+route-8's figures (rel-7) differ by up to 25 ps in the sinks (lr, slow) and
+16 ps in the offsets.
 Both count from the clock pin to the rising edge at a register clock pin, in
 the mode's SDC.
 The clock report takes the late arrival, which carries the SDC's 5% late
@@ -508,9 +537,9 @@ Timing models
 ``make -j2 handoff``, which writes the views into ``build/handoff/``.
 The abstract and the timing models are also committed under ``views/``, and
 sign-off compares those copies with a fresh build.
-The committed copies are route-8's.
-Release run rel-7 built the abstract and the six timing models again, and
-its rebuilt check found all seven identical to the committed ones.
+The committed abstract is route-8's and route-9's, which are the same file;
+the committed timing models are route-9's, from run r9, whose rebuilt check
+found all seven equal to the committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -613,18 +642,18 @@ The static IR-drop limit is 3% per rail (36 mV at 1.2 V), the block's share of
 the SoC's budget.
 The drop in the SoC's own grid adds to it.
 
-.. list-table:: Power figures, route-8 (sign-off run rec-9)
+.. list-table:: Power figures, route-9 (run r9; route-8 in sign-off run rec-9 in brackets)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Static IR drop, ``VDD``, HR workload
-     - 4.86 mV (0.41%)
+     - 5.07 mV (0.42%) (4.86 mV)
    * - Static IR drop, ``VSS``, HR workload
-     - 2.31 mV (0.19%)
+     - 2.30 mV (0.19%) (2.31 mV)
    * - Power, HR workload
-     - 87.7 mW
+     - 87.75 mW (87.67 mW)
 
 The power is sign-off's figure for the bench's HR workload at the typical
 corner, over the workload's sustained traffic (36.6 us, from the first word
@@ -734,52 +763,55 @@ time after the fall by which it is at its reset level: the slow-corner time
 below plus 10%, rounded up to the next 0.1 ns. The testbench judges each
 output from that time on.
 
-.. list-table:: Reset propagation from rst_n to the outputs (make reset-timing on release run rel-10's databases and sign-off's extractions, with the SDC's derates; the fast corner is the same on both)
+.. list-table:: Reset propagation from rst_n to the outputs (make reset-timing on run r9's databases and sign-off's extractions, with the SDC's derates; the fast corner of the ECO is within 1 ps of route-9's)
    :header-rows: 1
    :widths: 22 22 14 14 14 14
 
    * - Output
      - Through
-     - Slow, route-8 (ns)
-     - Slow, ECO (ns)
-     - Fast (ns)
+     - Slow, route-9 (ns)
+     - Slow, ECO on route-9 (ns)
+     - Fast, route-9 (ns)
      - Stated limit (ns)
    * - ``afe_gain_step``
      - core reset synchronizer
-     - 6.467
-     - 6.468
-     - 2.488
+     - 6.525
+     - 6.523
+     - 2.575
      - 7.2
    * - ``rec_valid``
      - fabric reset synchronizer
-     - 4.991
-     - 4.991
-     - 1.808
+     - 4.960
+     - 4.960
+     - 1.801
      - 5.5
-   * - ``rec_data`` (worst bit 51)
+   * - ``rec_data`` (worst bit 58)
      - fabric reset synchronizer
-     - 7.187
-     - 7.187
+     - 7.189
+     - 7.189
      - 2.608
      - 8.0
    * - ``rec_last``
      - fabric reset synchronizer
-     - 5.513
-     - 5.513
-     - 1.998
+     - 5.458
+     - 5.457
+     - 1.982
      - 6.1
    * - ``reg_ack``
      - fabric reset synchronizer
-     - 3.491
-     - 3.491
-     - 1.241
+     - 3.504
+     - 3.504
+     - 1.249
      - 3.9
-   * - ``reg_rdata`` (worst bit 16)
+   * - ``reg_rdata`` (worst bit 20)
      - fabric reset synchronizer
-     - 5.740
-     - 5.741
-     - 2.115
+     - 5.768
+     - 5.769
+     - 2.127
      - 6.4
+
+On route-8 (release run rel-10) the slow-corner times were 6.467, 4.991, 7.187,
+5.513, 3.491 and 5.740 ns.
 
 The times count from ``rst_n`` at the block's pin, driven by the SDC's
 ``sg13g2_buf_4`` with 15 fF on each output.
@@ -810,18 +842,20 @@ The release carries the items that are still open when it is cut:
 
 * Every sign-off check that the release run misses stands in the sign-off
   pending list (``signoff/pending``), one row each with its figure.
-  The misses of route-8, in sign-off and in the project's own checks, are in
+  The misses of route-9, in sign-off and in the project's own checks, are in
   the table below.
-  Eco-cap-1's record run of sign-off has no miss, so the one row is the
-  project's own timed mode-switch test.
-  Its figures are those of run tm13, the test with the release 1.3 testbench
-  on route-8's database, which gives the same phases as rel-7's own run with
-  the earlier testbench in each of its four runs (two seeds at each corner).
+  Run r9's sign-off has no miss, so the one row is the project's own timed
+  mode-switch test, in its four runs (two seeds at each corner) on route-9's
+  database in r9. Route-8's figures (run tm13 and release runs rel-9 and
+  rel-10) are given beside them.
+* Route-9 has had no release run: run r9 built it and ran its sign-off
+  stage by stage in the working checkout, not as one ``make signoff`` in a
+  clean clone.
 * Fixes that have not yet been through a routed run, and checks that have not
   run, are in the README, section Open items.
 * The estimates are those listed under Timing models.
 
-.. list-table:: Misses of route-8 (timed run tm13)
+.. list-table:: Misses of route-9 (run r9)
    :header-rows: 1
    :widths: 20 60 20
 
@@ -829,29 +863,32 @@ The release carries the items that are still open when it is cut:
      - Figure
      - Check
    * - Core clock low phase, routed netlist with SDF
-     - Shortest low phase 3.568 ns (slow) and 3.555 ns (fast) at ``scan_clock_observe``, and 3.512 and 3.541 ns at the core scan mux output, short of 3.571 ns; at switches the same. Every error of the four runs is that check. With ADC clocks of exactly 50% the target needs equal rise and fall delays on the clock path to the picosecond; the block is not accepted on it until the statement of work's owner decides.
+     - Shortest low phase 3.556 ns (slow) and 3.552 ns (fast) at ``scan_clock_observe``, and 3.515 and 3.544 ns at the core scan mux output, short of 3.571 ns; at switches the same (route-8: 3.568, 3.555, 3.512 and 3.541 ns). Every error of the four runs is that check. With ADC clocks of exactly 50% the target needs equal rise and fall delays on the clock path to the picosecond; the block is not accepted on it until the statement of work's owner decides.
      - ``make mode-switch-timed``
 
 Release
 =======
 
-Release 1.4 is a functional ECO on route-8 (release runs rel-9 and rel-10): the error
-counters ``SKIPPED_SHOTS``, ``DROPPED_RECORDS`` and ``OVERFLOW_SHOTS`` stop at
-0xFFFF until ``rst_n`` or the core-only reset, and ``ID`` reads 0x4544_5002.
-Its outline, pins, clock tree and placement are route-8's, with 19 cells
-added; its abstract is ``views/purcell_edp.lef`` and its timing models are in
-``views/eco/``. Its register behaviour is stated in the patched copies of the
-specification and interface that ``make eco-source`` builds
-(``build/eco/src/doc``); ``eco/README.md`` and the run record Release 1.4
-give the rest. The tables of these notes are route-8's; the ECO moves setup
-and hold by under 1 ps (run record Release 1.4, section Before and after).
+Release 1.4 is a functional ECO (released on route-8 by release runs rel-9
+and rel-10): the error counters ``SKIPPED_SHOTS``, ``DROPPED_RECORDS`` and
+``OVERFLOW_SHOTS`` stop at 0xFFFF until ``rst_n`` or the core-only reset, and
+``ID`` reads 0x4544_5002.
+``make`` now builds it on route-9: run r9 applied it to route-9's final
+database, with its outline, pins, clock tree and placement route-9's and 19
+cells added; its abstract is ``views/purcell_edp.lef``, the base's, and its
+timing models are in ``views/eco/``, from r9. Its sign-off on route-9 ends
+SIGNOFF FAIL on one of the ECO's own goals, 102 nets rerouted against at
+most 93 (sign-off pending list); every other group passes, with setup at
++0.135 ns and hold at +0.061 ns.
+Its register behaviour is stated in the patched copies of the specification
+and interface that ``make eco-source`` builds (``build/eco/src/doc``);
+``eco/README.md`` and the run records route-9 and Release 1.4 give the rest.
 
-These notes describe release 1.4's base: the testbench of commit ada712b, with
-the stopped ``adc_lr_clk`` of section Stopped ADC clocks and the reset checks
-of all six outputs, and the power over the sustained traffic.
-Its layout is route-8, built from commit 9282d8e by release run rel-7.
-Release 1.3 changes no layout input over release 1.2, and only the testbench
-and the documents change, so the views are release 1.2's.
+These notes describe route-9 with the testbench of commit ada712b, with the
+stopped ``adc_lr_clk`` of section Stopped ADC clocks, the reset checks of all
+six outputs, and the power over the sustained traffic.
+Route-9 was built from commits e639fd7 and 69d1e8f by run r9, in the working
+checkout; route-8 was built from commit 9282d8e by release run rel-7.
 Earlier releases and what each changed are listed in the run records, in
 Releases.
 

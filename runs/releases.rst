@@ -8,6 +8,21 @@ The newest release comes first.
 Every run is listed in the Run table, and the sign-off lines of each release
 run are in Closure after the first pass, in the section of its route.
 
+Route-9 (run r9, no release run)
+================================
+
+Route-9 is route-8's flow with an antenna diode beside each SRAM input and
+beside each cell input that an SRAM output drives (commit e639fd7), and final
+passes on the routed design, routed with every other wire kept (69d1e8f). Run
+r9 built it with ``make layout`` in the working checkout and signed it off
+there: SIGNOFF PASS, 30 groups, with the record written by the run. The
+project's strict antenna check finds no gate above 220 on its GDS and four
+between 200 and 220. Release 1.4's ECO was built and judged again on it
+(the same 19 cells and 74 changed nets; its sign-off ends SIGNOFF FAIL on one of
+its own goals, 102 nets rerouted against at most 93, listed in the pending
+rows). No release run, a ``make signoff`` in a clean clone, has been
+made of route-9. Record: route-9.
+
 Release 1.4
 ===========
 

@@ -518,3 +518,48 @@ Run table
      -
      - 21 of 21 checks in 36.8 minutes
      - README (Test command)
+   * - r9-a
+     - route-9 before the final passes: ``make layout`` in the working checkout at e639fd7 (antenna diodes at the SRAMs), sign-off's timing groups (the run was stopped after them)
+     - -0.201 (hr slow), -0.176 (lr)
+     - -0.38 (hr)
+     - -0.014 (fast)
+     - 0
+     - 0 (router)
+     - 2 SRAM inputs over the slew limit; recovery in shift -0.146 ns; strict antenna check: 4 gates above 200, none above 220
+     - route9.rst
+   * - ant-probe
+     - ``make antenna-strict`` on the router's output of r9-a before the routed repair (``5_2_route.odb`` streamed with the flow's merge script)
+     -
+     -
+     -
+     -
+     -
+     - 4 gates above 200 (202.8 at most), none above 220
+     - route9.rst
+   * - ant-test
+     - ``make antenna-strict-test``: the strict antenna check on four small layouts and two spoiled reports
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 as expected (a gate under a Metal3 plate and one whose diode joins only through Metal4 fail)
+     - route9.rst
+   * - r9
+     - route-9: r9-a's database with the final passes (69d1e8f), routed with every other wire kept; ``signoff run --record`` and ``make own-checks`` in the working checkout
+     - +0.135 (hr slow), +0.293 (lr)
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (router and DRC)
+     - 786,718 um2, 67.61%, 51,140 cells (2,554 diodes); SIGNOFF PASS, 30 groups; strict antenna check 4 gates above 200, none above 220
+     - route9.rst
+   * - ci-69d1e8f
+     - ``.ci/run`` in a clean clone of 69d1e8f with an empty HOME, CI_CORES=4, beside run r9's sign-off (load 11 to 19 on 15 cores)
+     -
+     -
+     -
+     -
+     -
+     - 22 of 22 checks in 65 minutes
+     - README (Test command)

@@ -14,30 +14,53 @@ The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
 what the SoC team needs to integrate it in `doc/integration.rst`.
 
-![Routed layout, route-8](runs/layout.png)
+![Routed layout, route-9](runs/layout.png)
 
-**Status: route-8 and the release 1.4 ECO SIGNOFF PASS (release run rel-10);
-the timed mode-switch test still misses, and the block is not accepted on
-it.** The block is signed off by the installed `signoff` command, and only
-`SIGNOFF PASS` counts. Release 1.4 is a functional ECO on route-8's routed
-database (saturating error counters, `ID` 0x4544_5002), built and judged by
-`make signoff` in a clean clone beside route-8 itself. In release run rel-10
-route-8 passed its whole `signoff run` with `SIGNOFF PASS` (30 groups passed;
-lock, frozen, levels and faults had nothing to judge), with every sign-off
-figure equal to rel-9's, and the ECO's run of `signoff/purcell_edp_eco.toml`
-ended `SIGNOFF PASS` as well (31 groups passed; lock, levels and faults had
-nothing to judge).
+**Status: route-9 SIGNOFF PASS (run r9, in the working checkout); the
+release 1.4 ECO on route-9 SIGNOFF FAIL on one of its own goals (102 nets
+rerouted against at most 93); the timed mode-switch test still
+misses, and the block is not accepted on it.** The block is signed off by the
+installed `signoff` command, and only `SIGNOFF PASS` counts.
+Route-9 is route-8's flow with an antenna diode beside each SRAM input and
+beside each cell input that an SRAM output drives, and final passes on the
+routed design (`runs/route9.rst`). The project's strict antenna check, which
+reads the GDS with the SRAMs' own wires and gates and counts a diode or a
+driver only from the metal that joins it, finds no gate above a ratio of 220
+and four between 200 and 220 (201.6 at most), none on an SRAM net; sign-off's
+own antenna group reads the SRAMs from their LEF and does not see these nets.
+In run r9 route-9 passed its whole `signoff run` with `SIGNOFF PASS` (30
+groups passed, lock among them; frozen, levels and faults had nothing to
+judge, and the record was written by this run, not compared).
+Run r9 is no release run: the layout and the sign-off steps ran stage by
+stage in the working checkout, not as one `make signoff` in a clean clone.
+Release 1.4 as released (release runs rel-9 and rel-10) is the ECO on
+route-8.
 The statement of work also accepts the block only with a clean mode-switch
 test, and the project's timed run of it on the routed netlist misses, on
-route-8 and on the ECO alike: every low phase of the core clock, with or
-without a switch, is short of 3.571 ns, by 3 to 16 ps at
-`scan_clock_observe` and 30 to 59 ps at the core scan mux output, which is
-the clock path's rise/fall difference; the switches add no shortening. With
+route-8, route-9 and the ECO alike: every low phase of the core clock, with
+or without a switch, is short of 3.571 ns, on route-9 by 15 to 19 ps at
+`scan_clock_observe` and by 27 to 56 ps at the core scan mux output (route-8:
+3 to 16 and 30 to 59 ps), which is the clock path's rise/fall difference; the switches add no shortening. With
 ADC clocks of exactly 50%, the target needs rise and fall delays equal to the
 picosecond at both corners. The item awaits the statement of work's owner;
 it is listed in `signoff/pending` and under Open items.
 
+## Route-9
+
+| Item | Value |
+|---|---|
+| Layout commits | e639fd7 (antenna diodes at the SRAMs, the strict antenna check) and 69d1e8f (final passes on the routed design); 8da6f2e adds route-9's timing models and sign-off record |
+| Run | r9: `make layout` in the working checkout on an empty build folder (1 hour 55 minutes from synthesis to the GDS before the final passes, 17 minutes for the final passes and the finish), then `make signoff-prepare`, `make handoff-views`, `signoff run --record` and `make own-checks` there |
+| Antenna diodes | 2,278 before global routing (`flow/scripts/macro_diodes.tcl`), 43 added and 14 moved after the routed repair; 2,321 in the final database, 1,894 at SRAM inputs and 427 at cell inputs on SRAM output nets, beside 233 of the router's antenna repair; 51,140 cells in all, fill aside |
+| Strict antenna check | `make antenna-strict` on route-9's GDS: 4 gates above 200, 0 above 220, no SRAM net (201.6 on a record FIFO register's input net, 201.0 on the `reg_addr[0]` input's hold buffer); `make antenna-strict-test` fails and passes the small layouts as it should |
+| Sign-off, route-9 | SIGNOFF PASS, 30 groups passed; setup +0.1346 ns (hr, slow), +0.2929 ns (lr), hold +0.0610 ns; slew closest 0.5371 of 0.5952 ns (raw_b `A_DIN[34]`), capacitance closest 62.62 of 64 fF (filter_b `A_DOUT[42]`); power 87.75 mW; IR drop 5.07 mV (0.42%) on VDD, 2.3 mV on VSS; mutants 27 of 30 and 17 of 20 |
+| ECO on route-9 | the edit as on route-8 (19 cells added, 0 moved, 74 nets changed), routed with every clock net's wires held and 0 router violations; the router's antenna repair added 3 diodes on changed nets. `signoff/purcell_edp_eco.toml`: SIGNOFF FAIL, 29 groups passed and goals failed on nets_rerouted 102 (at most 93; the whole run had read a cells_added goal of 22, since set back to 19, which a run of the frozen and goals groups alone shows met; `make eco-rerouted`: 74 changed, 31 neighbours, 0 clock nets), listed in `signoff/pending`; setup +0.1346 ns, hold +0.0608 ns, mutants 26 of 30 (the bar) and 17 of 20, 87.75 mW; frozen ports, pins, pin order, outline, clock tree and placement: 0 changes each. Reset propagation within the stated times (`afe_gain_step` 6.523, `rec_valid` 4.960, `rec_data` 7.189, `rec_last` 5.457, `reg_ack` 3.504, `reg_rdata` 5.769 ns). Own checks on the ECO: all that finished pass but the listed timed mode-switch miss, with route-9's figures; its strict antenna check finds the same four gates between 200 and 220 and none above; the mutant equivalence proofs on the patched copy had not finished when these records were written |
+| Views | `views/`: route-9's timing models (the abstract equals route-8's); `views/eco/`: the ECO'd block's timing models on route-9, from r9 (the ECO's rebuilt check passed 7 of 7) |
+| Records | `runs/route9.rst` with its excerpts in `runs/route9_excerpts.txt`; run table rows r9-a, r9, ant-probe, ant-test |
+
 ## Release 1.4
+
+Release 1.4 as released by release runs rel-9 and rel-10, on route-8.
 
 | Item | Value |
 |---|---|
@@ -75,10 +98,11 @@ and `runs/closure.rst` holds their sign-off records.
 
 ## Results
 
-Figures are from route-8 (release run rel-7) unless the run column says
-otherwise; sign-off figures are the same in eco-cap-1's record run and in
-release runs rel-8, rel-9 and rel-10, on the same database, but for power
-(taken over the HR workload's sustained traffic since rel-9). The ECO of
+Figures are from route-9 (run r9) where the run column names r9, and
+otherwise from route-8 (release run rel-7) unless the run column says
+otherwise; route-8's sign-off figures are the same in eco-cap-1's record run
+and in release runs rel-8, rel-9 and rel-10, on the same database, but for
+power (taken over the HR workload's sustained traffic since rel-9). The ECO of
 release 1.4 is compared with route-8 in `runs/release14_rel9.rst` and
 `runs/release14_rel10.rst`. The run records are in `runs/`, the closure of route-1's misses
 in `runs/closure.rst`.
@@ -86,31 +110,32 @@ in `runs/closure.rst`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Logic cells (buffers and ties aside) | about 31,000 (estimate) | 38,743 (49,029 at synthesis with buffers, 8 taps) | `signoff` size check |
-| Cells placed and routed, all | 62,000 ceiling | 48,835 | route-8 |
+| Cells placed and routed, all | 62,000 ceiling | 51,140, 2,554 of them antenna diodes (route-8: 48,835) | r9 |
 | Die area, aspect | 2,071,000 um2, 1.485 to 1.515 | 2,070,201 um2 (1,755.36 x 1,179.36 um), 1.488 | `signoff` goals |
-| Utilization at floorplan, final | 56%, about 70% (ceiling 80%) | 56.50%, 66.97% | `make utilization` |
+| Utilization at floorplan, final | 56%, about 70% (ceiling 80%) | 56.50%, 67.61% (route-8: 66.97%) | `make utilization`, r9 |
 | Throughput, HR and LR | 560 MS/s, 400 MS/s | 560 MS/s, 400 MS/s | `signoff` goals |
 | Gain-step latency | 8 core cycles | 2 cycles | `signoff` goals |
 | Core clock phase over 100 switches (RTL) | 3.571 ns | 3.571 ns at `scan_clock_observe` | bench `mode_switch` |
-| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | low phase 3.568 ns (slow), 3.555 ns (fast) at `scan_clock_observe`, 3.512 and 3.541 ns at the core scan mux output, the same at switches as settled (miss); high phases 3.574 to 3.630 ns | `make mode-switch-timed`, runs tm13, rel-9 and rel-10 |
+| Core clock phase over 100 switches, routed netlist with SDF | 3.571 ns | route-9: low phase 3.556 ns (slow), 3.552 ns (fast) at `scan_clock_observe`, 3.515 and 3.544 ns at the core scan mux output, the same at switches as settled (miss); high phases 3.586 to 3.627 ns; route-8: 3.568, 3.555, 3.512 and 3.541 ns (runs tm13, rel-9 and rel-10) | `make mode-switch-timed`, r9 |
 | Core clock phase over 100 switches, final netlist without delays | 3.571 ns | BENCH PASS from three random starts and all ones, both seeds: no phase under 3.5705 ns at `scan_clock_observe`, settled phases within 1.5 ps of half the period | `signoff` gatesim, run fn13 |
-| Reset assertion at the outputs, slow corner | within the interface's times (section Reset) | `afe_gain_step` 6.467 ns (7.2), `rec_valid` 4.991 (5.5), `rec_data` 7.187 (8.0), `rec_last` 5.513 (6.1), `reg_ack` 3.491 (3.9), `reg_rdata` 5.740 (6.4); on the ECO the same but `afe_gain_step` 6.468 and `reg_rdata` 5.741 | `make reset-timing` in release run rel-10, on route-8 and on the ECO |
+| Reset assertion at the outputs, slow corner | within the interface's times (section Reset) | route-9: `afe_gain_step` 6.525 ns (7.2), `rec_valid` 4.960 (5.5), `rec_data` 7.189 (8.0), `rec_last` 5.458 (6.1), `reg_ack` 3.504 (3.9), `reg_rdata` 5.768 (6.4); the ECO on route-9 within 2 ps of these | `make reset-timing`, r9 |
 | Resets from random start states | pass | 90 of 90 runs of `+test=resets` | `tests/random_start/sweep.sh` |
-| Core tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 2.506 ns (hr), 0.325 ns | `make clock-report`, sign-off's extraction |
-| fab_clk tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 1.214 ns, 0.133 ns | `make clock-report` |
-| Global routing overflow | 0, without `-allow_congestion` | 0 | route-8's global routing (the same as route-6's) |
-| Router violations, DRC | 0 | 0 | `signoff` routing, drc |
-| Setup, every mode, slow corner | no miss | +0.038 ns (hr), +0.095 ns (lr) | `signoff` slack |
-| Hold, every mode and corner | no miss | +0.061 ns | `signoff` slack |
-| Slew and capacitance | no miss | every limit met; closest: the raw buffer macro's A_DOUT[3] at 63.94 fF against 64 fF (slow) | `signoff` electrical |
-| Power, HR workload | (reported) | 87.7 mW over the workload's sustained traffic (36.6 us); over the whole run it was 75.9 mW (rel-8) | `signoff` power, rec-9, rel-9 and rel-10 |
-| Static IR drop per rail | 3% | 0.41% (4.86 mV) on VDD, 0.19% (2.31 mV) on VSS | `signoff` ir, rec-9, rel-9 and rel-10 |
+| Core tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 2.505 ns (hr), 0.324 ns | `make clock-report`, sign-off's extraction, r9 |
+| fab_clk tree insertion and skew, slow corner | 2.7 ns, 0.6 ns | 1.220 ns, 0.137 ns | `make clock-report`, r9 |
+| Global routing overflow | 0, without `-allow_congestion` | 0 | route-9's global routing, r9 |
+| Router violations, DRC | 0 | 0 | `signoff` routing, drc, r9 |
+| Setup, every mode, slow corner | no miss | +0.135 ns (hr), +0.293 ns (lr) | `signoff` slack, r9 |
+| Hold, every mode and corner | no miss | +0.061 ns | `signoff` slack, r9 |
+| Slew and capacitance | no miss | every limit met; closest: the filter buffer macro's A_DOUT[42] at 62.62 fF against 64 fF, and the raw buffer's A_DIN[34] at 0.537 ns against 0.595 ns (slow) | `signoff` electrical, r9 |
+| Power, HR workload | (reported) | 87.75 mW over the workload's sustained traffic (36.6 us); route-8: 87.67 mW, and over the whole run 75.9 mW (rel-8) | `signoff` power, r9 |
+| Static IR drop per rail | 3% | 0.42% (5.07 mV) on VDD, 0.19% (2.3 mV) on VSS (route-8: 4.86 and 2.31 mV) | `signoff` ir, r9 |
 | Template read paths (review R7), slow corner, hr | no miss | +0.267 ns worst of 96 | STA on route-3 with sign-off's SPEF |
-| LVS, antennas, grid, gate-level runs, clocks, crossings, equivalence, macros | pass | pass | `signoff` |
+| LVS, antennas, grid, gate-level runs, clocks, crossings, equivalence, macros | pass | pass | `signoff`, r9 |
+| Antenna ratio on the GDS, SRAMs' wires and gates included, a diode or driver counted from the metal that joins it | 200 (up to 220 stands, listed) | 4 gates above 200, none above 220: 201.6 (a record FIFO register's input net), 201.0 (`reg_addr[0]`'s hold buffer) | `make antenna-strict`, r9 |
 | RTL coverage (lines, branches) | 90%, 90% | 100%, 100% (one exclusion) | `signoff` coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (release 1.4 ECO: 26 of 30, 17 of 20) | `signoff` mutants, mut-base, mut-eco, rel-9 and rel-10 |
-| Scan shift through every chain, final netlist | every chain shifts | pass | `make scan-test` |
-| Hand-off timing models against the block's STA | 20 ps or 1% | pass | `make handoff-check` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (release 1.4 ECO on route-8: 26 of 30, 17 of 20) | `signoff` mutants, mut-base, mut-eco, rel-9, rel-10 and r9 |
+| Scan shift through every chain, final netlist | every chain shifts | pass | `make scan-test`, r9 |
+| Hand-off timing models against the block's STA | 20 ps or 1% | pass | `make handoff-check`, r9 |
 
 ## RTL freeze
 
@@ -128,7 +153,7 @@ cells). The outline stays the one derived at the freeze.
 | `tb/` | the top-level testbench that `signoff` runs |
 | `model/` | the bit-exact Python reference model |
 | `tests/` | the case generator and its cases, model tests, unit benches, equivalence proofs, scan, four-state and timed mode-switch tests, the CI script |
-| `flow/` | OpenROAD-flow-scripts configuration, SDC per mode, floorplan, grid, placement, scan, repair and hand-off scripts |
+| `flow/` | OpenROAD-flow-scripts configuration, SDC per mode, floorplan, grid, placement, scan, antenna diode, repair and hand-off scripts, and the strict antenna check (`flow/antenna.mk`) |
 | `signoff/` | the sign-off configurations (`purcell_edp.toml` for route-8, `purcell_edp_eco.toml` for the release 1.4 ECO), the locked limits and the pending rows |
 | `eco/` | the release 1.4 ECO: patches to the sources, the database edit and routing scripts, the make fragments that build and judge it (`eco/README.md`) |
 | `views/` | the committed abstract (LEF) and timing models (Liberty) of route-8, and in `views/eco/` the ECO'd block's timing models, which `signoff` compares with a fresh `make handoff` |
@@ -155,7 +180,8 @@ lock,design,bench,mutants,coverage`, the 90 random-start runs of
 flow through placement with `signoff run --early` on the placed database and
 the floorplan check, the utilization report and the scan shift simulation of
 all eight chains on the placed netlist, each with its test on a spoiled
-input, and the four-state simulation. In the background beside these it runs
+input, the four-state simulation, and the strict antenna check's test on small
+layouts that must fail and pass. In the background beside these it runs
 the equivalence proofs of the mutants that no bench run can catch
 (`tests/equiv`), builds the release 1.4 ECO's patched copy (`make
 eco-source`), runs `signoff run --only lock,design,bench,coverage` and the
@@ -167,18 +193,22 @@ empty HOME, `.ci/run` of commit b309a6d passed 21 of 21 in 24.2 minutes with
 patched copy's 11.6 beside them); 5a8d4cf, with the stopped-clock segments in
 `resets`, passed 21 of 21 in 25.5 minutes, a3d6475 in 28.4 minutes beside
 release run rel-9, and ada712b, with the reset checks of `rec_data` and
-`rec_last`, in 35.7 minutes beside rel-10's layout build. Commit 21f726a passed 20 of 20 in 29.5
+`rec_last`, in 35.7 minutes beside rel-10's layout build, and 69d1e8f, with
+the strict antenna check's test, passed 22 of 22 in 65 minutes with
+`CI_CORES=4` beside run r9's sign-off (load 11 to 19 on 15 cores). Commit 21f726a passed 20 of 20 in 29.5
 minutes beside a release build (load about 20 on 15 cores), and commit
 2b91928, whose bench compiled to 85 MB of C++, took 86 minutes.
 
 `make signoff` rebuilds everything from committed files: the layout (clock
-tree, repair passes, routing, repair on the routed database, fill and GDS),
+tree, repair passes, antenna diodes at the SRAMs, routing, repair on the
+routed database, fill and GDS),
 sign-off's extraction, the hand-off views (`make handoff`), the whole
 `signoff run` and, beside it, the project's own checks (`make own-checks`: clock
 insertion and skew with sign-off's extraction, utilization, scan shift on the
 final netlist, the hand-off model check, the timed mode-switch test, the
-reset propagation to the outputs against the bench's limits, the four-state
-test and the floorplan check), each with its test on a spoiled input.
+reset propagation to the outputs against the bench's limits, the strict
+antenna check on the GDS, the four-state test and the floorplan check), each
+with its test on a spoiled input.
 Beside the sign-off and the own checks it builds and judges the release 1.4
 ECO (`make eco-signoff`, `eco/README.md`): the patched copy, its synthesis,
 the edit and routing on route-8's database, fill and GDS, extraction and
@@ -193,9 +223,28 @@ took 3 hours 7 minutes, sharing the machine with other runs; rel-8, with the
 ECO and the faster bench build, 2 hours 45 minutes, and rel-9 2 hours 27
 minutes, beside a CI trial. rel-10 took 2 hours 1 minute for the layout and
 1 hour 49 minutes for the rest.
+Run r9 (route-9, in the working checkout) took 2 hours 12 minutes for the
+layout, 7 minutes for the extraction and views, and 57 minutes for the whole
+`signoff run` beside the own checks and the ECO's layout.
 
 ## Open items
 
+- Route-9 has had no release run: run r9 built it and ran its sign-off and
+  own checks stage by stage in the working checkout, and `make signoff` in a
+  clean clone has not been run on it. Its sign-off record
+  (`runs/signoff.csv`) was written by r9 and has not yet been compared by a
+  later run.
+- The strict antenna check leaves four gates between 200 and 220 on route-9:
+  a record FIFO register's input (201.6) and the hold buffer of the
+  `reg_addr[0]` input (201.0), whose net has no driver inside the block. The
+  limit is 200; a ratio up to 220 stands, as the check is written. The
+  block's abstract carries no antenna figures for its pins (integration
+  notes, section Antennas).
+- SRAM input diodes lie up to 227.6 um from their pins (Manhattan), since the
+  rows just outside the pin edges' 20 um halos are full along the raw and
+  filter buffers; 247 of the 1,894 lie over 50 um away. The strict check
+  finds no SRAM net above 200 with them; how far a diode may lie has not
+  been worked out.
 - On the patched copy sign-off's proof that mutant 10
   (`u_matched_filter.stage_number` left without reset) changes no output
   still stops undecided (signoff 1.6d; on the base's RTL it ends in 3.4 s),
@@ -208,18 +257,18 @@ Items that `signoff` judged and missed stand in `signoff/pending`, one row
 each, with the figure; after route-8 only the project's own timed
 mode-switch test is there.
 
-- The timed mode-switch test (route-8 in release runs rel-9 and rel-10, with
-  the same figures as in tm13, tm14, rel-7 and eco-cap-1 with earlier
-  benches): no switch
-  cuts a phase and all 3,150 beats arrive at both corners, but the clock
-  path's fall delays exceed its rise delays, so every low phase, settled or at
-  a switch, is short of 3.571 ns (3.568 ns slow, 3.555 ns fast at
-  `scan_clock_observe`; 3.512 and 3.541 ns at the core scan mux output).
-  Every error of the four runs (22,515 to 22,588 each in rel-9 and rel-10) is that check. The
-  target, phrased for ADC clocks of exactly 50%, leaves no room for any
-  rise/fall difference on the clock path; a phrasing that bounds the
-  shortening that a switch adds (none here) would be met. It awaits the
-  statement of work's owner, and the block is not accepted on it.
+- The timed mode-switch test (route-9 in run r9; route-8 in release runs
+  rel-9 and rel-10, with the same figures as in tm13, tm14, rel-7 and
+  eco-cap-1 with earlier benches): no switch cuts a phase and all 3,150 beats
+  arrive at both corners, but the clock path's fall delays exceed its rise
+  delays, so every low phase, settled or at a switch, is short of 3.571 ns
+  (route-9: 3.556 ns slow, 3.552 ns fast at `scan_clock_observe`, 3.515 and
+  3.544 ns at the core scan mux output; route-8: 3.568, 3.555, 3.512 and
+  3.541 ns). Every error of the four runs (22,446 to 22,561 each in r9) is
+  that check. The target, phrased for ADC clocks of exactly 50%, leaves no
+  room for any rise/fall difference on the clock path; a phrasing that
+  bounds the shortening that a switch adds (none here) would be met. It
+  awaits the statement of work's owner, and the block is not accepted on it.
 - With OpenSTA's reset arcs on (`sta_preset_clear_arcs_enabled`, as
   `make reset-timing` runs it), the paths from `rst_n` through the
   synchronizers' clears to the outputs count against the SDC's

@@ -306,11 +306,11 @@ results):
    PASS  antenna-strict-test
    PASS  fourstate
    PASS  floorplan
+   PASS  equiv-mutants
 
 The timed runs give route-9's figures and error counts exactly (22,504,
 22,515, 22,561 and 22,446), the low-phase check alone. Reset propagation at
 the slow corner: 6.523, 4.960, 7.189, 5.457, 3.504 and 5.769 ns. The strict
 antenna check on the ECO's GDS lists the same four gates as on route-9, none
 above 220. The mutant equivalence proofs of ``tests/equiv`` on the patched
-copy, the last of these checks, had not finished when this record was
-written; the first three of its proofs had passed.
+copy pass (``PASS  equiv-mutants``, 8 of 8).

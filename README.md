@@ -54,7 +54,7 @@ it is listed in `signoff/pending` and under Open items.
 | Antenna diodes | 2,278 before global routing (`flow/scripts/macro_diodes.tcl`), 43 added and 14 moved after the routed repair; 2,321 in the final database, 1,894 at SRAM inputs and 427 at cell inputs on SRAM output nets, beside 233 of the router's antenna repair; 51,140 cells in all, fill aside |
 | Strict antenna check | `make antenna-strict` on route-9's GDS: 4 gates above 200, 0 above 220, no SRAM net (201.6 on a record FIFO register's input net, 201.0 on the `reg_addr[0]` input's hold buffer); `make antenna-strict-test` fails and passes the small layouts as it should |
 | Sign-off, route-9 | SIGNOFF PASS, 30 groups passed; setup +0.1346 ns (hr, slow), +0.2929 ns (lr), hold +0.0610 ns; slew closest 0.5371 of 0.5952 ns (raw_b `A_DIN[34]`), capacitance closest 62.62 of 64 fF (filter_b `A_DOUT[42]`); power 87.75 mW; IR drop 5.07 mV (0.42%) on VDD, 2.3 mV on VSS; mutants 27 of 30 and 17 of 20 |
-| ECO on route-9 | the edit as on route-8 (19 cells added, 0 moved, 74 nets changed), routed with every clock net's wires held and 0 router violations; the router's antenna repair added 3 diodes on changed nets. `signoff/purcell_edp_eco.toml`: SIGNOFF FAIL, 29 groups passed and goals failed on nets_rerouted 102 (at most 93; the whole run had read a cells_added goal of 22, since set back to 19, which a run of the frozen and goals groups alone shows met; `make eco-rerouted`: 74 changed, 31 neighbours, 0 clock nets), listed in `signoff/pending`; setup +0.1346 ns, hold +0.0608 ns, mutants 26 of 30 (the bar) and 17 of 20, 87.75 mW; frozen ports, pins, pin order, outline, clock tree and placement: 0 changes each. Reset propagation within the stated times (`afe_gain_step` 6.523, `rec_valid` 4.960, `rec_data` 7.189, `rec_last` 5.457, `reg_ack` 3.504, `reg_rdata` 5.769 ns). Own checks on the ECO: all that finished pass but the listed timed mode-switch miss, with route-9's figures; its strict antenna check finds the same four gates between 200 and 220 and none above; the mutant equivalence proofs on the patched copy had not finished when these records were written |
+| ECO on route-9 | the edit as on route-8 (19 cells added, 0 moved, 74 nets changed), routed with every clock net's wires held and 0 router violations; the router's antenna repair added 3 diodes on changed nets. `signoff/purcell_edp_eco.toml`: SIGNOFF FAIL, 29 groups passed and goals failed on nets_rerouted 102 (at most 93; the whole run had read a cells_added goal of 22, since set back to 19, which a run of the frozen and goals groups alone shows met; `make eco-rerouted`: 74 changed, 31 neighbours, 0 clock nets), listed in `signoff/pending`; setup +0.1346 ns, hold +0.0608 ns, mutants 26 of 30 (the bar) and 17 of 20, 87.75 mW; frozen ports, pins, pin order, outline, clock tree and placement: 0 changes each. Reset propagation within the stated times (`afe_gain_step` 6.523, `rec_valid` 4.960, `rec_data` 7.189, `rec_last` 5.457, `reg_ack` 3.504, `reg_rdata` 5.769 ns). Own checks on the ECO: all pass but the listed timed mode-switch miss, with route-9's figures; its strict antenna check finds the same four gates between 200 and 220 and none above; the mutant equivalence proofs on the patched copy pass, 8 of 8 |
 | Views | `views/`: route-9's timing models (the abstract equals route-8's); `views/eco/`: the ECO'd block's timing models on route-9, from r9 (the ECO's rebuilt check passed 7 of 7) |
 | Records | `runs/route9.rst` with its excerpts in `runs/route9_excerpts.txt`; run table rows r9-a, r9, ant-probe, ant-test |
 

@@ -162,7 +162,7 @@ ROUTE_HOLD_MARGIN ?= 0.06
 # passes had met (trial eco-1 on route-4's database), so the setup passes repair to 0.15 ns
 ROUTE_SETUP_MARGIN ?= 0.15
 .PHONY: route-repair
-route-repair: $(FLOW_RESULTS)/5_2_route_final.odb
+route-repair: $(FLOW_RESULTS)/5_2_route_trim.odb
 
 # One round: the passes on IN ($(1)), each on an extraction of its input made in a session of its own, then the
 # changed nets routed again into OUT ($(2)), the other nets kept; $(3) names the round.
@@ -288,6 +288,20 @@ $(FLOW_RESULTS)/5_2_route_final.odb: $(FLOW_RESULTS)/5_2_route_diodes.odb flow/s
 	  openroad -no_init -threads 8 -exit eco/scripts/eco_route.tcl > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_route.log 2>&1
 	grep "^eco_route\|Number of violations" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_route.log | tail -4
 	grep "Number of violations" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_final_route.log | tail -1 | grep -q "= 0\.$$"
+
+# Duty trim of scan_clock_observe (flow/scripts/observe_trim.sh and observe_trim.tcl): dummy loads on the observe
+# gate's output net, chosen from the low phase at the port that this flow's extraction of the final routing gives
+# at each corner, placed, routed with every other wire held, and measured again
+$(FLOW_RESULTS)/5_2_route_trim.odb: $(FLOW_RESULTS)/5_2_route_final.odb flow/scripts/observe_trim.sh \
+                                    flow/scripts/observe_trim.tcl eco/scripts/eco_route.tcl flow/scripts/route_extract.tcl
+	mkdir -p $(FLOW_WORK)/logs/$(FLOW_VARIANT)_trim
+	IN_DB=$< OUT_DB=$@ RESULTS=$(FLOW_RESULTS) LOGS=$(FLOW_WORK)/logs/$(FLOW_VARIANT)_trim \
+	  REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/purcell_edp/$(FLOW_VARIANT) FLOW_DIR=$(CURDIR)/flow \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SDC=$(CURDIR)/flow/sdc/purcell_edp_hr.sdc \
+	  SLOW_LIBS="$(call ORFS_VALUE,SLOW_LIB_FILES)" FAST_LIBS="$(call ORFS_VALUE,FAST_LIB_FILES)" \
+	  bash flow/scripts/observe_trim.sh > $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_trim.log 2>&1 \
+	  || { tail -n 30 $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_trim.log; exit 1; }
+	grep "^observe_trim\|^eco_route" $(FLOW_WORK)/logs/$(FLOW_VARIANT)_5_2_trim.log
 	cp $@ $(FLOW_RESULTS)/5_2_route.odb
 
 # The whole layout: tree, repair passes, the SRAMs' antenna diodes, routing, repair on the routed design, fill and GDS

@@ -6,9 +6,15 @@
 # databases (DRT-1010), and route-8's final database read without that error.
 # The clock nets (every net of sig type CLOCK, which is the clock network that OpenSTA traces from the four clock ports)
 # are routed with FIXED wires, since the router otherwise patches clock wires beside the new cells. Their wires are
-# written back as ROUTED afterwards and must then equal the start database's word for word.
+# written back as ROUTED afterwards and must then equal the start database's word for word. A clock net in TOUCHED
+# (the observe gate's output net of flow/scripts/observe_trim.tcl) is routed like any changed net.
+# With HOLD_KEPT=1 every other signal net is held with FIXED wires as well, so the router routes the changed nets
+# around the wires that are there and rips up none of them. Where it ends with violations, the held nets that its
+# report names beside them are released (ROUTED) and the router runs again, up to three times; only released nets
+# may change. On route-9 the router without that hold ripped up and routed again 31 neighbours of the release 1.4
+# edit's 74 nets, where route-8 had 17 (the ECO's nets_rerouted goal allows 19).
 # Environment: IN_DB, OUT_DB, START_DB, TOUCHED, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, DETAILED_ROUTE_END_ITERATION,
-# REPORT_DIR
+# REPORT_DIR; HOLD_KEPT (0 or 1, default 0)
 
 # Writes a net's wire again with every path of wire type TYPE
 # The type sits in each path's opcode, and the router holds a net only when its wire reads FIXED there.
@@ -117,7 +123,7 @@ set restored 0
 set clock_words [dict create]
 foreach start_net [$start_block getNets] {
   set name [$start_net getName]
-  if {[$start_net getSigType] eq "CLOCK"} {
+  if {[$start_net getSigType] eq "CLOCK" && ![dict exists $touched $name]} {
     dict set clock_words $name [::wire_words $start_net]
   }
   if {[$start_net getSigType] in {POWER GROUND} || [dict exists $touched $name]} {
@@ -149,13 +155,13 @@ puts "eco_route: [dict size $touched] nets changed by the edit, [llength $unrout
 # Clock nets held
 foreach name [dict keys $clock_words] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [dict exists $touched $name]} {
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
     error "eco_route: clock net $name is not as in the start database"
   }
   ::write_wire $net FIXED
 }
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_words [$net getName]]} {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_words [$net getName]] && ![dict exists $touched [$net getName]]} {
     error "eco_route: clock net [$net getName] is not in the start database"
   }
 }
@@ -165,7 +171,95 @@ puts "eco_route: [dict size $clock_words] clock nets held with FIXED wires"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed 1 -verbose 1]
-detailed_route {*}$route_args
+# Nets that the router's violation report names, in its "srcs:" lines
+proc ::violation_nets {path} {
+  set names [dict create]
+  if {![file exists $path]} {
+    return {}
+  }
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach token [regexp -all -inline {net:\S+} $sources] {
+        dict set names [string range $token 4 end] 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+
+# The router's violations, a line each in the log, before the report is written again
+proc ::print_violations {path} {
+  if {![file exists $path]} {
+    return
+  }
+  set file [open $path]
+  set kind ""
+  set sources ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> kind]} {
+      set sources ""
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    } elseif {[regexp {^\s*bbox = (.*)$} $line -> where]} {
+      puts "eco_route: violation $kind, [string trim $sources], $where"
+    }
+  }
+  close $file
+}
+
+# Kept signal nets held
+set held_words [dict create]
+set hold_kept [expr {[info exists ::env(HOLD_KEPT)] && $::env(HOLD_KEPT) eq "1"}]
+if {$hold_kept} {
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [dict exists $touched $name]
+        || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set held_words $name [::wire_words $net]
+    ::write_wire $net FIXED
+  }
+  puts "eco_route: [dict size $held_words] other signal nets held with FIXED wires"
+}
+
+set drc_report $::env(REPORT_DIR)/eco_route_drc.rpt
+file delete -force $drc_report
+# With every other net held the router cannot clear a violation against a held wire, and its later iterations
+# only spend time on them (the fifth, of stubborn tiles, took over ten minutes on the release 1.4 edit): the passes
+# with nets held stop at -droute_end_iter 4, and one pass of DETAILED_ROUTE_END_ITERATION follows the releases
+# if a violation is left
+set held_args $route_args
+if {$hold_kept} {
+  set held_args [lreplace $route_args 3 3 [expr {min($::env(DETAILED_ROUTE_END_ITERATION), 4)}]]
+}
+detailed_route {*}$held_args
+set released {}
+for {set round 1} {$hold_kept && $round <= 3} {incr round} {
+  set blockers {}
+  ::print_violations $drc_report
+  foreach name [::violation_nets $drc_report] {
+    if {[dict exists $held_words $name] && [lsearch -exact $released $name] < 0} {
+      lappend blockers $name
+    }
+  }
+  if {[llength $blockers] == 0} {
+    break
+  }
+  foreach name $blockers {
+    ::write_wire [$block findNet $name] ROUTED
+    lappend released $name
+  }
+  puts "eco_route: release $round: [llength $blockers] held nets beside the router's violations: [lsort $blockers]"
+  file delete -force $drc_report
+  detailed_route {*}$held_args
+}
+if {$hold_kept && [llength [::violation_nets $drc_report]] > 0} {
+  puts "eco_route: violations left after the releases, one pass of $::env(DETAILED_ROUTE_END_ITERATION) iterations"
+  file delete -force $drc_report
+  detailed_route {*}$route_args
+}
 for {set round 0} {$round < 2 && [repair_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
@@ -186,6 +280,30 @@ dict for {name words} $clock_words {
 puts "eco_route: [llength $changed_clocks] of [dict size $clock_words] clock nets with wires changed from the start"
 if {[llength $changed_clocks] > 0} {
   error "eco_route: clock wires changed: [lrange $changed_clocks 0 19]"
+}
+
+# Held nets back to ROUTED; every one that was not released must equal the start
+if {$hold_kept} {
+  set changed_held {}
+  dict for {name words} $held_words {
+    set net [$block findNet $name]
+    if {[lsearch -exact $released $name] < 0} {
+      ::write_wire $net ROUTED
+    }
+    if {[::wire_words $net] ne $words} {
+      lappend changed_held $name
+    }
+  }
+  set unreleased_changed {}
+  foreach name $changed_held {
+    if {[lsearch -exact $released $name] < 0} {
+      lappend unreleased_changed $name
+    }
+  }
+  puts "eco_route: [llength $released] held nets released, [llength $changed_held] of the held nets with wires changed"
+  if {[llength $unreleased_changed] > 0} {
+    error "eco_route: held wires changed: [lrange $unreleased_changed 0 19]"
+  }
 }
 
 # Supply pins of the new cells (and of dont_touch cells, which global_connect skips, ODB-0383)

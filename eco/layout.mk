@@ -3,7 +3,7 @@
 ECO_START_DIR ?= $(CURDIR)/build/flow/results/ihp-sg13g2/purcell_edp/base
 ECO_WORK ?= $(CURDIR)/build/eco/flow
 ECO_VARIANT ?= eco
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/purcell_edp/$(ECO_VARIANT)
 ECO_LOGS = $(ECO_WORK)/logs/ihp-sg13g2/purcell_edp/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/purcell_edp/$(ECO_VARIANT)
@@ -20,10 +20,11 @@ $(ECO_RESULTS)/5_2_eco_edit.odb: $(ECO_START_DIR)/6_final.odb eco/scripts/functi
 	  openroad -no_init -threads $(ECO_THREADS) -exit eco/scripts/functional_eco.tcl > $(ECO_LOGS)/5_2_eco_edit.log 2>&1
 	grep "^functional_eco: cells\|^functional_eco: nets" $(ECO_LOGS)/5_2_eco_edit.log
 
-# Detailed routing of the changed nets; every other net keeps its wires and its guides from the start
+# Detailed routing of the changed nets; every other net keeps its wires and its guides from the start, and is held
+# (HOLD_KEPT=1) unless the router's violations name it
 # The router's last iteration must end with no violation: eco_route.tcl stops only on unrouted nets.
 $(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_2_eco_edit.odb eco/scripts/eco_route.tcl
-	IN_DB=$< OUT_DB=$(ECO_RESULTS)/5_2_eco_routed.odb TOUCHED=$(ECO_RESULTS)/5_2_eco_touched.txt \
+	HOLD_KEPT=1 IN_DB=$< OUT_DB=$(ECO_RESULTS)/5_2_eco_routed.odb TOUCHED=$(ECO_RESULTS)/5_2_eco_touched.txt \
 	  START_DB=$(ECO_START_DIR)/6_final.odb $(ECO_ROUTING) DETAILED_ROUTE_END_ITERATION=20 REPORT_DIR=$(ECO_REPORTS) \
 	  openroad -no_init -threads $(ECO_THREADS) -exit eco/scripts/eco_route.tcl > $(ECO_LOGS)/5_2_eco_route.log 2>&1
 	grep "^eco_route\|Number of violations" $(ECO_LOGS)/5_2_eco_route.log | tail -3

@@ -9,10 +9,11 @@
 # written back as ROUTED afterwards and must then equal the start database's word for word. A clock net in TOUCHED
 # (the observe gate's output net of flow/scripts/observe_trim.tcl) is routed like any changed net.
 # With HOLD_KEPT=1 every other signal net is held with FIXED wires as well, so the router routes the changed nets
-# around the wires that are there and rips up none of them. Where it ends with violations, the held nets that its
-# report names beside them are released (ROUTED) and the router runs again, up to three times; only released nets
-# may change. On route-9 the router without that hold ripped up and routed again 31 neighbours of the release 1.4
-# edit's 74 nets, where route-8 had 17 (the ECO's nets_rerouted goal allows 19).
+# around the wires that are there and rips up none of them. Where it ends with violations, held nets there are
+# released (ROUTED) and the router runs again, up to three times (below). The held nets go back to ROUTED before the
+# antenna repair, whose routing may change a few of them, and every kept net whose wires changed is listed. On
+# route-9 the router without that hold ripped up and routed again 31 neighbours of the release 1.4 edit's 74 nets,
+# where route-8 had 17 (the ECO's nets_rerouted goal allows 19).
 # Environment: IN_DB, OUT_DB, START_DB, TOUCHED, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, DETAILED_ROUTE_END_ITERATION,
 # REPORT_DIR; HOLD_KEPT (0 or 1, default 0)
 
@@ -161,7 +162,8 @@ foreach name [dict keys $clock_words] {
   ::write_wire $net FIXED
 }
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_words [$net getName]] && ![dict exists $touched [$net getName]]} {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_words [$net getName]]
+      && ![dict exists $touched [$net getName]]} {
     error "eco_route: clock net [$net getName] is not in the start database"
   }
 }
@@ -187,6 +189,23 @@ proc ::violation_nets {path} {
   }
   close $file
   return [dict keys $names]
+}
+
+# The violations' boxes in database units, from the report's "bbox = ( x, y ) - ( x, y )" lines
+proc ::violation_boxes {path} {
+  set boxes {}
+  if {![file exists $path]} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(\s*(\S+),\s*(\S+)\s*\)\s*-\s*\(\s*(\S+),\s*(\S+)\s*\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+  }
+  close $file
+  return $boxes
 }
 
 # The router's violations, a line each in the log, before the report is written again
@@ -228,8 +247,9 @@ set drc_report $::env(REPORT_DIR)/eco_route_drc.rpt
 file delete -force $drc_report
 # With every other net held the router cannot clear a violation against a held wire, and its later iterations
 # only spend time on them (the fifth, of stubborn tiles, took over ten minutes on the release 1.4 edit): the passes
-# with nets held stop at -droute_end_iter 4, and one pass of DETAILED_ROUTE_END_ITERATION follows the releases
-# if a violation is left
+# with nets held stop at -droute_end_iter 4. After each, the held nets that the report names are released, or, if it
+# names none, those whose guides come within 2 um of a violation; one pass of DETAILED_ROUTE_END_ITERATION follows
+# the three releases if a violation is left
 set held_args $route_args
 if {$hold_kept} {
   set held_args [lreplace $route_args 3 3 [expr {min($::env(DETAILED_ROUTE_END_ITERATION), 4)}]]
@@ -239,9 +259,38 @@ set released {}
 for {set round 1} {$hold_kept && $round <= 3} {incr round} {
   set blockers {}
   ::print_violations $drc_report
+  set boxes [::violation_boxes $drc_report]
+  if {[llength $boxes] == 0} {
+    break
+  }
   foreach name [::violation_nets $drc_report] {
     if {[dict exists $held_words $name] && [lsearch -exact $released $name] < 0} {
       lappend blockers $name
+    }
+  }
+  # Violations that name no held net (between changed nets, or with a held clock wire) get room: the held nets
+  # whose guides come within 2 um of them
+  if {[llength $blockers] == 0} {
+    dict for {name words} $held_words {
+      if {[lsearch -exact $released $name] >= 0} {
+        continue
+      }
+      foreach guide [[$block findNet $name] getGuides] {
+        set box [$guide getBox]
+        set near 0
+        foreach violation $boxes {
+          lassign $violation x0 y0 x1 y1
+          if {[$box xMin] < $x1 + 2000 && [$box xMax] > $x0 - 2000
+              && [$box yMin] < $y1 + 2000 && [$box yMax] > $y0 - 2000} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend blockers $name
+          break
+        }
+      }
     }
   }
   if {[llength $blockers] == 0} {
@@ -251,7 +300,7 @@ for {set round 1} {$hold_kept && $round <= 3} {incr round} {
     ::write_wire [$block findNet $name] ROUTED
     lappend released $name
   }
-  puts "eco_route: release $round: [llength $blockers] held nets beside the router's violations: [lsort $blockers]"
+  puts "eco_route: release $round: [llength $blockers] held nets at the router's violations: [lsort $blockers]"
   file delete -force $drc_report
   detailed_route {*}$held_args
 }
@@ -259,6 +308,23 @@ if {$hold_kept && [llength [::violation_nets $drc_report]] > 0} {
   puts "eco_route: violations left after the releases, one pass of $::env(DETAILED_ROUTE_END_ITERATION) iterations"
   file delete -force $drc_report
   detailed_route {*}$route_args
+}
+# The held nets go back to ROUTED before the antenna repair: a diode that the repair puts on a net must be joined
+# to that net's wires. Every held net that was not released must still equal the start here.
+if {$hold_kept} {
+  set unreleased_changed {}
+  dict for {name words} $held_words {
+    if {[lsearch -exact $released $name] < 0} {
+      set net [$block findNet $name]
+      ::write_wire $net ROUTED
+      if {[::wire_words $net] ne $words} {
+        lappend unreleased_changed $name
+      }
+    }
+  }
+  if {[llength $unreleased_changed] > 0} {
+    error "eco_route: held wires changed: [lrange $unreleased_changed 0 19]"
+  }
 }
 for {set round 0} {$round < 2 && [repair_antennas]} {incr round} {
   detailed_route {*}$route_args
@@ -282,28 +348,18 @@ if {[llength $changed_clocks] > 0} {
   error "eco_route: clock wires changed: [lrange $changed_clocks 0 19]"
 }
 
-# Held nets back to ROUTED; every one that was not released must equal the start
+# Kept nets whose wires changed: those released at the router's violations, and any that the antenna repair's
+# routing changed
 if {$hold_kept} {
   set changed_held {}
   dict for {name words} $held_words {
-    set net [$block findNet $name]
-    if {[lsearch -exact $released $name] < 0} {
-      ::write_wire $net ROUTED
-    }
-    if {[::wire_words $net] ne $words} {
+    if {[::wire_words [$block findNet $name]] ne $words} {
       lappend changed_held $name
     }
   }
-  set unreleased_changed {}
-  foreach name $changed_held {
-    if {[lsearch -exact $released $name] < 0} {
-      lappend unreleased_changed $name
-    }
-  }
-  puts "eco_route: [llength $released] held nets released, [llength $changed_held] of the held nets with wires changed"
-  if {[llength $unreleased_changed] > 0} {
-    error "eco_route: held wires changed: [lrange $unreleased_changed 0 19]"
-  }
+  set by_antennas [lmap name $changed_held {expr {[lsearch -exact $released $name] < 0 ? $name : [continue]}}]
+  puts "eco_route: [llength $released] held nets released, [llength $changed_held] kept nets with wires changed,\
+    [llength $by_antennas] of them by the antenna repair's routing: [lsort $changed_held]"
 }
 
 # Supply pins of the new cells (and of dont_touch cells, which global_connect skips, ODB-0383)

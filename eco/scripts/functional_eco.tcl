@@ -251,13 +251,20 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# New cells clear of clock wires on Metal2
-# The ECO's router holds every clock wire, so a new cell's signal pin under or within 0.21 um of a clock net's Metal2
-# segment (widened by 0.1 um) cannot be reached. Such a cell's target steps along its row, one site at a time to
-# either side, and the new cell alone is legalized again.
-set clock_boxes {}
+# New cells with a free way in to each pin from Metal2
+# The ECO's router holds every wire that the edit keeps (eco_route.tcl with HOLD_KEPT=1), and a cell input or output
+# is reached from Metal2 through a via on one of the Metal2 tracks that cross it. On route-9, 12 of the 19 new cells
+# had a pin under a signal net's Metal2 wire where this step looked only at clock wires, and the router tore up and
+# rerouted 31 neighbouring nets. A pin is free when at least one track that crosses it has no kept Metal2 segment
+# (widened by 0.1 um) within 0.355 um of the track beside the pin and within 0.4 um of the pin above or below it:
+# the via's landing (0.145 um to either side, 0.1 um up and down, more for its minimum area) and the spacing (0.21
+# um). A trial without the margin above and below left a kept wire ending 0.12 um below a new cell's pin, where
+# the router could not reach it. A cell with a pin that is not free has its target stepped one site at a time along
+# its row, then along the rows on either side, nearest first, and the new cell alone is legalized again. The wires
+# of the nets that the edit changes are removed before routing and do not count.
+set wire_boxes {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $::changed [$net getName]]} {
     continue
   }
   set decoder [odb::dbWireDecoder]
@@ -265,7 +272,8 @@ foreach net [$block getNets] {
   set layer ""
   set previous ""
   for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
-    if {$opcode == $odb::dbWireDecoder_PATH} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT} {
       set layer [[$decoder getLayer] getName]
       set previous ""
     }
@@ -273,11 +281,12 @@ foreach net [$block getNets] {
       set layer [[$decoder getLayer] getName]
     }
     if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT
+                               ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
       if {$previous ne "" && $layer eq "Metal2"} {
         lassign $previous x0 y0
         lassign $point x1 y1
-        lappend clock_boxes [list [expr {min($x0, $x1) - 100}] [expr {min($y0, $y1) - 100}] \
+        lappend wire_boxes [list [expr {min($x0, $x1) - 100}] [expr {min($y0, $y1) - 100}] \
           [expr {max($x0, $x1) + 100}] [expr {max($y0, $y1) + 100}]]
       }
       set previous $point
@@ -285,34 +294,77 @@ foreach net [$block getNets] {
   }
   $decoder -delete
 }
+puts "functional_eco: [llength $wire_boxes] kept Metal2 segments"
 
-proc ::under_clock {cell boxes} {
+set track_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer Metal2]]
+if {$track_grid eq "NULL"} {
+  ::fail "no Metal2 track grid"
+}
+set ::track_xs [lsort -integer -unique [$track_grid getGridX]]
+
+proc ::pin_blocked {cell boxes} {
   foreach iterm [$cell getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     set box [$iterm getBBox]
-    foreach clock $boxes {
-      lassign $clock x0 y0 x1 y1
-      if {[$box xMin] - 210 < $x1 && [$box xMax] + 210 > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        return 1
+    set free 0
+    foreach x $::track_xs {
+      if {$x < [$box xMin] || $x > [$box xMax]} {
+        continue
       }
+      set clear 1
+      foreach wire $boxes {
+        lassign $wire x0 y0 x1 y1
+        if {$x0 < $x + 355 && $x1 > $x - 355 && $y0 < [$box yMax] + 400 && $y1 > [$box yMin] - 400} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      return 1
     }
   }
   return 0
 }
 
+# Targets one site apart along the cell's row and the two rows on either side, up to 40 sites (19.2 um) away,
+# nearest first; each new cell is tried against the segments within reach of its target
+set max_steps 40
+set row_height [[[lindex $::added 0 0] getMaster] getHeight]
+set offsets {}
+for {set rows -2} {$rows <= 2} {incr rows} {
+  for {set sites [expr {-$max_steps}]} {$sites <= $max_steps} {incr sites} {
+    if {$rows != 0 || $sites != 0} {
+      lappend offsets [list [expr {abs($sites) * 480 + abs($rows) * $row_height}] [expr {$sites * 480}] \
+        [expr {$rows * $row_height}]]
+    }
+  }
+}
+set offsets [lsort -integer -index 0 $offsets]
 foreach entry $::added {
   lassign $entry cell x y
-  set step 0
-  while {[::under_clock $cell $clock_boxes]} {
-    incr step
-    if {$step > 20} {
-      ::fail "[$cell getName] stays under a clock wire"
+  set reach [expr {$max_steps * 480 + 10000}]
+  set near {}
+  foreach wire $wire_boxes {
+    lassign $wire x0 y0 x1 y1
+    if {$x1 > $x - $reach && $x0 < $x + $reach && $y1 > $y - $reach && $y0 < $y + $reach} {
+      lappend near $wire
     }
-    set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * 480}]
-    puts "functional_eco: [$cell getName] at [$cell getLocation] under a clock wire, target moved by $offset"
-    $cell setLocation [expr {int($x) + $offset}] [expr {int($y)}]
+  }
+  set step 0
+  while {[::pin_blocked $cell $near]} {
+    if {$step >= [llength $offsets]} {
+      ::fail "[$cell getName] has a pin with no free Metal2 track at every target tried"
+    }
+    lassign [lindex $offsets $step] distance dx dy
+    incr step
+    $cell setLocation [expr {int($x) + $dx}] [expr {int($y) + $dy}]
     $cell setPlacementStatus PLACED
     foreach other $::added {
       if {[lindex $other 0] ne $cell} {
@@ -325,6 +377,10 @@ foreach entry $::added {
         [lindex $other 0] setPlacementStatus PLACED
       }
     }
+  }
+  if {$step > 0} {
+    puts "functional_eco: [$cell getName] has a free Metal2 track over each pin at the target's offset $step,\
+      [format %.2f [expr {$distance / 1000.0}]] um"
   }
 }
 

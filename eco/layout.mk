@@ -20,11 +20,13 @@ $(ECO_RESULTS)/5_2_eco_edit.odb: $(ECO_START_DIR)/6_final.odb eco/scripts/functi
 	  openroad -no_init -threads $(ECO_THREADS) -exit eco/scripts/functional_eco.tcl > $(ECO_LOGS)/5_2_eco_edit.log 2>&1
 	grep "^functional_eco: cells\|^functional_eco: nets" $(ECO_LOGS)/5_2_eco_edit.log
 
-# Detailed routing of the changed nets; every other net keeps its wires and its guides from the start, and is held
-# (HOLD_KEPT=1) unless the router's violations name it
+# Detailed routing of the changed nets; every other net keeps its wires and its guides from the start, and the clock
+# nets are held. Other nets are not held (HOLD_KEPT): with every kept net held, the router's antenna repair ended
+# with an unrouted net in trial eco-h6, and with them given back before that repair it found 32 antenna violations
+# and inserted 40 diodes (trial eco-h8); without the hold, on the same placement, it rerouted 11 neighbours (eco-h9).
 # The router's last iteration must end with no violation: eco_route.tcl stops only on unrouted nets.
 $(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_2_eco_edit.odb eco/scripts/eco_route.tcl
-	HOLD_KEPT=1 IN_DB=$< OUT_DB=$(ECO_RESULTS)/5_2_eco_routed.odb TOUCHED=$(ECO_RESULTS)/5_2_eco_touched.txt \
+	IN_DB=$< OUT_DB=$(ECO_RESULTS)/5_2_eco_routed.odb TOUCHED=$(ECO_RESULTS)/5_2_eco_touched.txt \
 	  START_DB=$(ECO_START_DIR)/6_final.odb $(ECO_ROUTING) DETAILED_ROUTE_END_ITERATION=20 REPORT_DIR=$(ECO_REPORTS) \
 	  openroad -no_init -threads $(ECO_THREADS) -exit eco/scripts/eco_route.tcl > $(ECO_LOGS)/5_2_eco_route.log 2>&1
 	grep "^eco_route\|Number of violations" $(ECO_LOGS)/5_2_eco_route.log | tail -3

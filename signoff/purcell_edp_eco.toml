@@ -1,4 +1,4 @@
-# Release 1.4: the functional ECO on route-9's final database
+# Release 1.4: the functional ECO on the base layout's final database
 # Run from the root of the patched copy (build/eco/src). Its build/start and build/layout are links to the base
 # flow's results and to the ECO's, made by eco/signoff.mk.
 include = ["signoff/purcell_edp.limits.toml", "signoff/purcell_edp_power.toml"]
@@ -12,12 +12,11 @@ gds = "build/layout/6_final.gds"
 
 # Frozen start and the ECO's own goals
 # The edit adds 19 cells (12 nand4, 3 nor4, 3 nor2b and a nand2b) and moves none. It changes 74 nets, 19 of them
-# new. On route-9 the router's antenna repair also puts an antenna diode on three of the changed nets, which the count
-# of added cells leaves out (run r9 counted 19). Every other net keeps its wires, and the clock nets' wires are held
-# fixed through routing. The detailed router's repair may still rip up and route again a signal net beside a new cell
-# to reach its pins, so the goal allows the 74 changed nets and one neighbour for each of the 19 new cells; on route-9
-# run r9 rerouted 102 nets, which misses it (signoff/pending). The check leaves fill cells out, so the fill that the
-# new cells displaced needs no except entry.
+# new. Each new cell is placed where every one of its pins has a free Metal2 track, the clock nets' wires are held
+# fixed through routing, and every other net keeps its wires. The router may still rip up and route again a signal
+# net beside the new cells, and its antenna repair may put a diode on a changed net, which the count of added cells
+# leaves out; the goal allows the 74 changed nets and one neighbour for each of the 19 new cells. The check leaves
+# fill cells out, so the fill that the new cells displaced needs no except entry.
 [frozen]
 start = "build/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -174,7 +173,8 @@ text = ["default: local_read_data = '0;", "default: begin"]
 reason = "both case statements on setting_field run only for a settings address, which the decode limits to field codes 0 to 5 (the read case sits inside if (address_setting), and the write case is reached when settings_write holds without address_control, which needs address_setting), so the default items for codes 6 and 7 are never taken; those addresses are unmapped, and the registers run reads and writes them"
 
 # Hand-off views
-# The abstract is route-9's, which equals route-8's. The timing models are the ECO'd block's own, kept in views/eco.
+# The abstract is the base layout's (route-10's, equal to route-8's and route-9's). The timing models are the ECO'd
+# block's own, kept in views/eco.
 [[rebuilt]]
 committed = "views/purcell_edp.lef"
 built = "build/handoff/purcell_edp.lef"

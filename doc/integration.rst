@@ -11,19 +11,20 @@ It is one flat hard block in IHP SG13G2 with seven SRAM macros inside.
 Its function is described in the Purcell-EDP specification, and its ports and
 registers in the Purcell-EDP interface.
 
-Sign-off passes on route-9 in hr, lr and shift (SIGNOFF PASS in run r9), as
-it did on route-8 (release run rel-7), but the project's timed run of the
-mode-switch test on the routed netlist still misses, so the block is not yet
-accepted (section Open items).
-Route-9 is route-8 with antenna diodes at the SRAMs and final passes on the
-routed design (section Antennas).
+Sign-off passes on route-10 in hr, lr and shift (SIGNOFF PASS in release
+run rel-11), but the project's timed run of the mode-switch test on the
+routed netlist still misses, so the block is not yet accepted (section Open
+items).
+Route-10 is route-8 with antenna diodes at the SRAMs and final passes on the
+routed design (route-9, section Antennas), and a duty trim at
+``scan_clock_observe`` (section Clocks).
 The clock tree, power and antenna figures in these notes come from route-9,
-run r9; the other figures come from route-8, release run rel-7, unless a
-table names another run, and every table that holds such figures names its
-run in its title. Those were not measured again on route-9 figure by
-figure; sign-off's timing groups passed on route-9 in every mode and corner,
-with the worst setup slack at +0.135 ns (hr) and the worst hold slack at
-+0.061 ns.
+run r9, and release run rel-11 gave the same figures on route-10; the other
+figures come from route-8, release run rel-7, unless a table names another
+run, and every table that holds such figures names its run in its title.
+Those were not measured again figure by figure; sign-off's timing groups
+passed on route-10 in every mode and corner in rel-11, with the worst setup
+slack at +0.135 ns (hr) and the worst hold slack at +0.061 ns.
 Section Release names the release and its commit.
 
 Outline and pins
@@ -124,9 +125,10 @@ SRAMs' own wires and gates, which the flow's antenna check does not see, stay
 within the technology LEF's antenna ratio.
 The project's strict antenna check (``make antenna-strict``) reads the GDS
 with the SRAMs merged in and counts a diode or a driver only from the metal
-that joins it. On route-9 (run r9) four gates lie above the ratio of 200 and
-none above 220: two on a record FIFO register's input net, at 201.6, and two
-on the hold buffer of the ``reg_addr[0]`` input, at 201.0.
+that joins it. On route-10 (release run rel-11) four gates lie above the ratio of 200
+and none above 220: two on a record FIFO register's input net, at 201.6, and
+two on the hold buffer of the ``reg_addr[0]`` input, at 201.0 (the same on
+route-9, run r9).
 The abstract carries no antenna figures for the block's pins. An input's net
 inside the block has no driver of its own, so the SoC's wire to the pin adds
 to the block's wire up to the first gate, while an SoC flow that reads the
@@ -195,6 +197,12 @@ chain starts the new one (Purcell-EDP specification, section Modes and mode
 switch).
 ``scan_clock_observe`` forwards the core clock for measuring its phases.
 It is not part of the insertion figures and should clock no SoC logic.
+Its duty is trimmed in the layout: two inverters with open outputs (an
+``inv_2`` and an ``inv_1``) load the observe clock gate's output, so that the
+gate and the port buffer, which rise slower than they fall, give back most
+of what the clock path takes from the low phase up to the scan mux (3.570 ns
+slow and 3.559 ns fast at the port, against 3.515 and 3.544 ns at the mux, in
+run tm-r10t). The port's timing arcs in the timing models include them.
 
 Stopped ADC clocks
 ------------------
@@ -537,9 +545,10 @@ Timing models
 ``make -j2 handoff``, which writes the views into ``build/handoff/``.
 The abstract and the timing models are also committed under ``views/``, and
 sign-off compares those copies with a fresh build.
-The committed abstract is route-8's and route-9's, which are the same file;
-the committed timing models are route-9's, from run r9, whose rebuilt check
-found all seven equal to the committed ones.
+The committed abstract is route-8's, route-9's and route-10's, which are the
+same file; the committed timing models are route-10's, from trial r10-t's
+database (equal bit for bit to release run rel-11's), and rel-11's rebuilt
+check found all seven equal to the committed ones, and the ECO's all seven in ``views/eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -842,20 +851,16 @@ The release carries the items that are still open when it is cut:
 
 * Every sign-off check that the release run misses stands in the sign-off
   pending list (``signoff/pending``), one row each with its figure.
-  The misses of route-9, in sign-off and in the project's own checks, are in
-  the table below.
-  Run r9's sign-off has no miss, so the one row is the project's own timed
-  mode-switch test, in its four runs (two seeds at each corner) on route-9's
-  database in r9. Route-8's figures (run tm13 and release runs rel-9 and
-  rel-10) are given beside them.
-* Route-9 has had no release run: run r9 built it and ran its sign-off
-  stage by stage in the working checkout, not as one ``make signoff`` in a
-  clean clone.
+  The misses of route-10, in sign-off and in the project's own checks, are
+  in the table below. The one row is the project's own timed mode-switch
+  test, in its four runs (two seeds at each corner) on route-10's database
+  in rel-11; route-8's figures (run tm13 and release runs rel-9 and rel-10)
+  are given beside them.
 * Fixes that have not yet been through a routed run, and checks that have not
   run, are in the README, section Open items.
 * The estimates are those listed under Timing models.
 
-.. list-table:: Misses of route-9 (run r9)
+.. list-table:: Misses of route-10 (release run rel-11)
    :header-rows: 1
    :widths: 20 60 20
 
@@ -863,32 +868,34 @@ The release carries the items that are still open when it is cut:
      - Figure
      - Check
    * - Core clock low phase, routed netlist with SDF
-     - Shortest low phase 3.556 ns (slow) and 3.552 ns (fast) at ``scan_clock_observe``, and 3.515 and 3.544 ns at the core scan mux output, short of 3.571 ns; at switches the same (route-8: 3.568, 3.555, 3.512 and 3.541 ns). Every error of the four runs is that check. With ADC clocks of exactly 50% the target needs equal rise and fall delays on the clock path to the picosecond; the block is not accepted on it until the statement of work's owner decides.
+     - Shortest low phase 3.515 ns (slow) and 3.544 ns (fast) at the core scan mux output, and 3.570 and 3.559 ns at ``scan_clock_observe``, short of 3.571 ns; at switches the same (route-8: 3.512, 3.541, 3.568 and 3.555 ns). Every error of the four runs is that check. With ADC clocks of exactly 50% the target needs equal rise and fall delays on the clock path to the picosecond; the block is not accepted on it until the statement of work's owner decides.
      - ``make mode-switch-timed``
 
 Release
 =======
 
-Release 1.4 is a functional ECO (released on route-8 by release runs rel-9
-and rel-10): the error counters ``SKIPPED_SHOTS``, ``DROPPED_RECORDS`` and
-``OVERFLOW_SHOTS`` stop at 0xFFFF until ``rst_n`` or the core-only reset, and
-``ID`` reads 0x4544_5002.
-``make`` now builds it on route-9: run r9 applied it to route-9's final
-database, with its outline, pins, clock tree and placement route-9's and 19
-cells added; its abstract is ``views/purcell_edp.lef``, the base's, and its
-timing models are in ``views/eco/``, from r9. Its sign-off on route-9 ends
-SIGNOFF FAIL on one of the ECO's own goals, 102 nets rerouted against at
-most 93 (sign-off pending list); every other group passes, with setup at
-+0.135 ns and hold at +0.061 ns.
+Release 1.4 is a functional ECO (first released on route-8 by release runs
+rel-9 and rel-10): the error counters ``SKIPPED_SHOTS``, ``DROPPED_RECORDS``
+and ``OVERFLOW_SHOTS`` stop at 0xFFFF until ``rst_n`` or the core-only
+reset, and ``ID`` reads 0x4544_5002.
+Release run rel-11 built route-10 and the ECO on it with one ``make
+signoff`` in a clean clone of commit 19523fc, whose layout stages were built
+at 5c3bfaa up to the final passes and at 30dee29 from there, with the inputs
+that 19523fc has. The ECO's outline, pins, clock tree and placement are
+route-10's, with 19 cells added; its abstract is ``views/purcell_edp.lef``,
+the base's, and its timing models are in ``views/eco/``. Its sign-off ends
+SIGNOFF PASS (31 groups passed), with 84 nets rerouted against at most 93,
+setup at +0.135 ns and hold at +0.061 ns.
 Its register behaviour is stated in the patched copies of the specification
 and interface that ``make eco-source`` builds (``build/eco/src/doc``);
-``eco/README.md`` and the run records route-9 and Release 1.4 give the rest.
+``eco/README.md`` and the run records route-10 and Release 1.4 give the rest.
 
-These notes describe route-9 with the testbench of commit ada712b, with the
+These notes describe route-10 with the testbench of commit ada712b, with the
 stopped ``adc_lr_clk`` of section Stopped ADC clocks, the reset checks of all
 six outputs, and the power over the sustained traffic.
-Route-9 was built from commits e639fd7 and 69d1e8f by run r9, in the working
-checkout; route-8 was built from commit 9282d8e by release run rel-7.
+Route-10 was built from commits e639fd7, 69d1e8f and 2c98f11 by release run
+rel-11; route-9 by run r9, in the working checkout; route-8 from commit
+9282d8e by release run rel-7.
 Earlier releases and what each changed are listed in the run records, in
 Releases.
 

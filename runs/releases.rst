@@ -8,6 +8,21 @@ The newest release comes first.
 Every run is listed in the Run table, and the sign-off lines of each release
 run are in Closure after the first pass, in the section of its route.
 
+Release 1.4 on route-10 (release run rel-11)
+============================================
+
+Route-10 is route-9 with a duty trim at ``scan_clock_observe`` after the
+final passes (commit 2c98f11): two inverters with open outputs on the observe
+clock gate's output net bring the shortest low phase at the port back from
+3.556 ns (slow) and 3.552 ns (fast) to 3.570 and 3.559 ns, above route-8's
+3.568 and 3.555 ns. Release 1.4's ECO places each new cell where every pin
+has a free Metal2 track (30dee29, e4b13d1), and the router then reroutes 84
+nets against at most 93 (route-9: 102). Release run rel-11, one ``make
+signoff`` in a clean clone of 19523fc with its layout stages built at
+5c3bfaa and 30dee29: route-10 SIGNOFF PASS (30 groups), the ECO SIGNOFF PASS
+(31 groups), every own check passing but the listed timed mode-switch test.
+Record: route-10.
+
 Route-9 (run r9, no release run)
 ================================
 

@@ -563,3 +563,48 @@ Run table
      -
      - 22 of 22 checks in 65 minutes
      - README (Test command)
+   * - r10-t
+     - the duty trim (2c98f11) on run r9's final passes' database in the working checkout: ``5_2_route_trim.odb``, fill, GDS, sign-off's extraction, ``make handoff-views``; ``signoff run --only`` parasitics, structure, clocks, electrical, slack, routing, antenna, placement, lvs, rebuilt, record, equiv, corners and constrained
+     - +0.135 (hr slow)
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (router)
+     - 14 of 14 groups passed; trim inv_2+inv_1 (the second attempt), low phase at the port 3.5698 / 3.5603 ns by this flow's extraction
+     - route10.rst
+   * - tm-r10t
+     - ``make mode-switch-timed`` on r10-t's database with sign-off's extraction, two seeds at each corner (64 minutes beside other runs)
+     -
+     -
+     -
+     -
+     -
+     - shortest low phase at scan_clock_observe 3.570 ns (slow), 3.559 ns (fast); at the core scan mux output 3.515 and 3.544 ns; every error the low-phase check
+     - route10.rst
+   * - eco-h1 to eco-h9
+     - the release 1.4 ECO's edit and routing on r10-t's final database, with the kept nets held and not, and with the new cells placed by clock wires only, by a free Metal2 track over each pin, and with a margin above and below it (working checkout)
+     -
+     -
+     -
+     -
+     - eco-h9: 0 (router)
+     - eco-h9: nets_rerouted 84 by sign-off's frozen group (74 changed, 11 neighbours by ``make eco-rerouted``)
+     - route10.rst
+   * - rel-11
+     - release run: ``make signoff`` in a clean clone of 19523fc with an empty build and HOME, layout stages built at 5c3bfaa (up to the final passes) and 30dee29 (final passes, duty trim, finish)
+     - +0.135 (hr slow), +0.293 (lr)
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (router and DRC)
+     - route-10 SIGNOFF PASS (30 groups), the release 1.4 ECO SIGNOFF PASS (31 groups, nets_rerouted 84); own checks all pass but the timed mode-switch test (3.570 / 3.559 ns at scan_clock_observe); 786,731 um2, 67.61%, 51,142 cells
+     - route10.rst
+   * - ci-19523fc
+     - ``.ci/run`` in a clean clone of 19523fc with an empty HOME, CI_CORES=3 at the lowest priority, beside release run rel-11
+     -
+     -
+     -
+     -
+     -
+     - 22 of 22 checks in 67 minutes
+     - README (Test command)
